@@ -77,3 +77,10 @@ foreach column $columns {
       -layer $layer -adjustment 0.9
   }
 }
+
+# The crossing wires now meet in the M7 corridors, and where two ends sit in different
+# corridors they jog on M6 over a lane, between the lanes' own M6 straps. Negotiation takes
+# longer there: with the flow's 30 rounds one layout of the fenced crossing ended with no
+# overflow and the next with 2 gcells over on M6 (top-strip-4). ORFS reads this after this
+# script.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 60 -congestion_report_iter_step 5 -verbose"
