@@ -6,8 +6,8 @@ concrete cases through it and reported only faults that they could show, and the
 fixed. R1 to R9 are those findings. R10 to R13 are four further cases, settled as rules in
 the Beguine-TPA specification. R14 to R16 come from the review of the port strip change, which
 followed the first routed top (run top-route-1), and R17 to R19 are the faults that run itself
-showed. R20 to R23 come from the routed runs of the design with the strip (top-strip-1 and
-top-strip-2).
+showed. R20 to R23 come from the routed runs of the design with the strip (top-strip-1 to
+top-strip-3).
 
 Bench runs are named by their plusargs.
 
@@ -216,16 +216,17 @@ Bench runs are named by their plusargs.
        lanes' clock pins came 50 ps after the west lanes' and the flat skew was 168 ps.
      - high
      - Global routing runs in its resistance-aware mode, which assigns the clock nets' layers
-       first. On the same clock tree every register then arrived earlier than estimated, the
-       lane pins within 3 ps of each other. Not yet routed in detail.
+       first. In top-strip-3 the lane pins arrive within 4 ps of each other and the flat
+       skew is 81.6 ps.
      - ``make check-flat-clock`` on the final layout, and the port skew in sign-off
    * - R23
      - The strip-to-spine crossing is one held wire from a BUFx4f in the strip to a receiver
        in the spine. The receivers stand beside their loads, up to 250 um away, and 322 of
        them saw more than 320 ps of slew (1,038 ps at worst).
      - high
-     - Open. A stronger send alone leaves 226 over, since 279 wires run on M3 or M5 in the
-       channels. The crossing cells need a fence of their own in the spine's south rows and the
-       strip's top rows over the lane interiors, so that each wire runs straight on M7, with a
-       BUFx16f send or double M7 spacing against coupling.
+     - A stronger send alone leaves 226 over, since 279 wires run on M3 or M5 in the
+       channels. The crossing cells are fenced into rows of their own, the spine's lowest and
+       the strip's highest, under the M7 corridors between the strap pairs over the two south
+       lanes, the send is a BUFx16f, and the global router keeps M3 and M5 along the lanes'
+       edges and in the channels to a tenth. Judged at global route; not yet routed.
      - the electrical check of the top's sign-off

@@ -111,10 +111,21 @@ detailed router's count. Area is standard-cell area without macros.
    * - top-strip-3
      - beguine_tpa
      - ffa8e9a
-     - global route on top-strip-2's clock tree, detailed route under way at the record
-     - +36.9 (estimate)
+     - GDS on top-strip-2's clock tree; timing part of the sign-off
+     - +53.3 (sign-off)
      - 0
-     - +5.1 (estimate)
+     - -4.1 at FF (sign-off)
+     - 0
+     - 2
+     - 
+     - 
+   * - top-strip-4
+     - beguine_tpa
+     - cf74806
+     - global route of the fenced crossing (placement and clock tree at 3 threads); detailed route under way at the record
+     - +9.9 (estimate)
+     - 0
+     - +2.0 (estimate)
      - 0
      - not finished
      - 
@@ -154,3 +165,5 @@ Records
 * `top-strip-2 <top-strip-2.rst>`_: the grid at the buffer macros' pins, the lane tap cap, the
   AXI4-Lite delay chain, the register tree out of the channels, the routed strip design and
   its sign-off, and the global router's clock layer assignment (top-strip-3).
+* `top-strip-3 <top-strip-3.rst>`_: the clock routed first through detailed routing, the
+  timing part of its sign-off and the flat clock within every budget.
