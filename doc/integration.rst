@@ -205,9 +205,9 @@ the clock port to every register and macro clock pin of the flat array, lanes in
 skew is taken over the same pins. Of the 600 ps, 259 ps are the top's part, from ``clk`` to the
 lanes' clock pins.
 
-The measured figures are from run top-strip-2, on the flat routed array at SS in functional
-mode (``make check-flat-clock``). That layout is not signed off, and its skew, insertion and
-top part are over their limits because the lane taps' clock routes detoured round the spine.
+The measured figures are from run top-strip-3, on the flat routed array at SS in functional
+mode (``make check-flat-clock``). That layout is not signed off (its crossing's slew and two
+hold paths miss), but every clock figure is within its limit.
 
 .. list-table:: Measured clock figures
    :header-rows: 1
@@ -217,25 +217,25 @@ top part are over their limits because the lane taps' clock routes detoured roun
      - Measured at SS (ps)
    * - ``core_clk`` insertion, min
      - 
-     - 432.9
+     - 423.6
    * - ``core_clk`` insertion, max
      - 600
-     - 601.3
+     - 505.2
    * - ``core_clk`` skew
      - 100
-     - 168.4
+     - 81.6
    * - ``axi_clk`` insertion, min
      - 
-     - 513.2
+     - 512.6
    * - ``axi_clk`` insertion, max
      - 700
-     - 530.0
+     - 528.3
    * - ``axi_clk`` skew
      - 100
-     - 16.8
+     - 15.8
    * - lane clock pin arrival from ``clk`` (top part)
      - 259
-     - 290.5 to 343.6
+     - 231.3 to 235.3
 
 Resets
 ------
