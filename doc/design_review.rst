@@ -6,8 +6,8 @@ concrete cases through it and reported only faults that they could show, and the
 fixed. R1 to R9 are those findings. R10 to R13 are four further cases, settled as rules in
 the Beguine-TPA specification. R14 to R16 come from the review of the port strip change, which
 followed the first routed top (run top-route-1), and R17 to R19 are the faults that run itself
-showed. R20 to R23 come from the routed runs of the design with the strip (top-strip-1 to
-top-strip-3).
+showed. R20 to R24 come from the routed runs of the design with the strip (top-strip-1 to
+top-strip-4).
 
 Bench runs are named by their plusargs.
 
@@ -228,5 +228,17 @@ Bench runs are named by their plusargs.
        channels. The crossing cells are fenced into rows of their own, the spine's lowest and
        the strip's highest, under the M7 corridors between the strap pairs over the two south
        lanes, the send is a BUFx16f, and the global router keeps M3 and M5 along the lanes'
-       edges and in the channels to a tenth. Judged at global route; not yet routed.
+       edges and in the channels to a tenth. In top-strip-4, 59 of 789 wires still took a
+       long M3 or M5 run, 23 at the die's west edge, and detailed routing did not converge
+       (R24). Open.
      - the electrical check of the top's sign-off
+   * - R24
+     - The crossing's spine rows take all nine full rows under the egress buffer macros, and
+       the spine cells that stood there move up into the macros' 5.7 um pin gaps. In
+       top-strip-4 the macro row held 212 more cells between x 97 and 182 um, and after five
+       detailed routing iterations 1,520 markers were left, almost all of them there
+       (top-strip-3: 141).
+     - high
+     - Open. The crossing needs fewer spine rows under the macro row (its egress sends, BUFx16f,
+       are most of that width), or the egress sends a place west of the macro row.
+     - detailed routing of the top, and the routing check of its sign-off

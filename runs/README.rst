@@ -121,13 +121,13 @@ detailed router's count. Area is standard-cell area without macros.
      - 
    * - top-strip-4
      - beguine_tpa
-     - cf74806
-     - global route of the fenced crossing (placement and clock tree at 3 threads); detailed route under way at the record
+     - cf74806, 7dfacfa
+     - global route of the fenced crossing (placement and clock tree at 3 threads); detailed route stopped, not converging
      - +9.9 (estimate)
      - 0
      - +2.0 (estimate)
      - 0
-     - not finished
+     - 1,239 after 10 iterations
      - 
      - 
    * - lane sign-off on the strip bench
@@ -167,3 +167,6 @@ Records
   its sign-off, and the global router's clock layer assignment (top-strip-3).
 * `top-strip-3 <top-strip-3.rst>`_: the clock routed first through detailed routing, the
   timing part of its sign-off and the flat clock within every budget.
+* `top-strip-4 <top-strip-4.rst>`_: the crossing fenced over the lanes' M7 corridors, the
+  global router kept off the channels' M3 and M5, and the detailed route that the displaced
+  spine cells jammed in the macro row.
