@@ -141,15 +141,58 @@ than before, and its markers grew tenfold.
 The run was stopped at 03:59 in its eleventh iteration, since at that rate it would not have
 converged within its 40 iterations.
 
+Trial of the next placement, to global route
+--------------------------------------------
+
+A trial at 12 threads (in the same work folder, from placement to global route) changed
+three things from the findings above: the spine's crossing rows are counted at a density of
+0.65 (6 rows, 194.13 to 195.75 um, leaving three full rows under the macros to the spine),
+both cells of each crossing go to the corridor nearest their mean x before detailed
+placement, and the lanes' outer edge columns are closed to M3 and M5 completely.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-strip-4
+     - trial
+   * - crossings whose ends stand over 20 um apart in x
+     - 140
+     - 8
+   * - cells in the macro row, x 97 to 182 um, after placement
+     - 2,041 (after global route)
+     - 1,721
+   * - the same after global route (hold and repair buffers added)
+     - 2,041
+     - 1,983
+   * - global route rounds to no overflow
+     - 35
+     - 29
+   * - setup / hold on the global-route estimate
+     - +9.9 / +2.0 ps
+     - +51.5 / +4.9 ps
+   * - crossing receivers over 320 ps, global-route estimate
+     - 10 (probe)
+     - 6 (the flow's own report, ``5_global_route_slew.rpt``)
+   * - crossing wires with over 20 um of M3 or M5
+     - 59
+     - 53
+
+The remaining slew misses (620 ps at worst) are crossings that now run 175 to 220 um down the
+middle channel on M3, in the tenth of its capacity that is left there for the channel's
+cells. The macro row still holds more cells than in top-strip-3 (1,829), since hold and
+repair buffers fill part of the rows that the crossing gave back. The trial's code is in the
+flow (commit after this record); its detailed routing was not run.
+
 What was not run, and what comes next
 -------------------------------------
 
 - No routed layout, so no sign-off and no own checks on this design. The crossing's slew is
   judged on the global-route estimate only.
-- The spine needs rows under the macro row for the egress path. The next attempt gives the
-  crossing fewer spine rows over lane 1 (the BUFx16f sends of the egress side are most of
-  their width) or moves the egress sends west of the macro row, aligns each crossing's two
-  cells in one corridor, and closes the edge columns to M3 and M5 completely.
+- The spine needs rows under the macro row for the egress path. The trial above gives it three
+  of them back, aligns each crossing's cells and closes the edge columns; its detailed
+  routing decides whether that is enough. The middle channel's M3 still carries some
+  crossing wires, and the macro row's crowding comes partly from hold buffers.
 - An ECO stage on the routed top (hold repair, incremental route) was written and tried on
   top-strip-3's database: hold repair added 27 buffers, but its detailed route reported about
   280,000 markers on nets it had not touched at 30% of the first iteration, so it is not in

@@ -176,9 +176,12 @@ foreach row [$block getRows] {
 # their own at both ends, the spine's lowest rows and the strip's highest, over the interior
 # of the two south lanes, so that every crossing wire drops straight onto M7. The rows are
 # counted from the cells' width at a density of 0.45, and they keep 3 um from the lanes'
-# edges, where the lane abstract leaves M5 open. Only rows that span both lanes count, since
+# edges, where the lane abstract leaves M5 open. The spine's side is packed to 0.65: at 0.45
+# it took all nine full rows under the egress buffer macros, the cells it displaced went into
+# the macros' pin gaps, and detailed routing jammed there (top-strip-4). Only rows that span both lanes count, since
 # the rows in the channels reach further.
 set crossing_density 0.45
+set spine_crossing_density 0.65
 set margin [ord::microns_to_dbu 3.0]
 # Column edges off the site grid leave the legalized cells a few nm outside their fence.
 set first_row [lindex [$block getRows] 0]
@@ -227,7 +230,7 @@ proc crossing_rows {cells column_width density} {
   }
   return [expr {int(ceil($width / ($column_width * $density)))}]
 }
-set spine_rows [crossing_rows $spine_crossing $column_width $crossing_density]
+set spine_rows [crossing_rows $spine_crossing $column_width $spine_crossing_density]
 set strip_rows [crossing_rows $strip_crossing $column_width $crossing_density]
 set spine_split [expr {$crossing_bottom + $spine_rows * $row_height}]
 set strip_split [expr {$crossing_top - $strip_rows * $row_height}]

@@ -68,6 +68,36 @@ foreach lane {u_lane0 u_lane1} {
 }
 utl::info FLW 908 "[llength $corridors] M7 corridors take the crossing cells"
 
+# Both cells of a crossing go to the corridor nearest their mean x, so that the held wire runs
+# straight and any horizontal distance falls on the free nets at its ends, where repair can
+# buffer it. Ends up to 130 um apart had put runs of M2, M4 and M6 on the held wire, and
+# those crossings kept missing the slew limit on the global routes of top-strip-4. This also
+# takes every crossing cell into a corridor before detailed placement, which could not bring
+# one from the middle channel to a corridor 10 um away (DPL-0017).
+proc nearest_in_corridor {x width corridors} {
+  set best ""
+  foreach corridor $corridors {
+    lassign $corridor left right
+    set inside [expr {min(max($x, $left), $right - $width)}]
+    if {$best eq "" || abs($inside - $x) < abs($best - $x)} {
+      set best $inside
+    }
+  }
+  return $best
+}
+
+foreach send [$block getInsts] {
+  if {![regexp {^crossing_send_(\d+)$} [$send getName] -> index]} {
+    continue
+  }
+  set receive [$block findInst crossing_receive_$index]
+  set middle [expr {([lindex [$send getLocation] 0] + [lindex [$receive getLocation] 0]) / 2}]
+  foreach inst [list $send $receive] {
+    set x [nearest_in_corridor $middle [[$inst getMaster] getWidth] $corridors]
+    $inst setLocation [on_site $x 0] [lindex [$inst getLocation] 1]
+  }
+}
+
 foreach name {spine_crossing strip_crossing} {
   set region [$block findRegion $name]
   set box [lindex [$region getBoundaries] 0]
@@ -86,23 +116,5 @@ foreach name {spine_crossing strip_crossing} {
   set group [odb::dbGroup_create $region $name]
   foreach inst $cells {
     $group addInst $inst
-  }
-
-  # The detailed placer failed to bring a cell from the middle channel into a corridor 10 um
-  # away (DPL-0017), so each cell outside the corridors moves into the nearest one first.
-  foreach inst $cells {
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set best ""
-    foreach corridor $corridors {
-      lassign $corridor left right
-      set inside [expr {min(max($x, $left), $right - $width)}]
-      if {$best eq "" || abs($inside - $x) < abs($best - $x)} {
-        set best $inside
-      }
-    }
-    if {$best != $x} {
-      $inst setLocation $best $y
-    }
   }
 }

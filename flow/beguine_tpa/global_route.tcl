@@ -71,10 +71,12 @@ set columns [list \
   [list [ord::dbu_to_microns [$die xMin]] [expr {[ord::dbu_to_microns [$south_west xMin]] + $edge}]] \
   [list [expr {[ord::dbu_to_microns [$south_west xMax]] - $edge}] [expr {[ord::dbu_to_microns [$south_east xMin]] + $edge}]] \
   [list [expr {[ord::dbu_to_microns [$south_east xMax]] - $edge}] [expr {[ord::dbu_to_microns [$south_east xMax]] + 0.8}]]]
-foreach column $columns {
+# The lanes' outer edges hold no pins over that height, so they are closed completely: with a
+# tenth left, 23 crossing wires still ran down the die's west edge in top-strip-4.
+foreach column $columns adjustment {1.0 0.9 1.0} {
   foreach layer {M3 M5} {
     set_global_routing_region_adjustment [list [lindex $column 0] $low [lindex $column 1] $high] \
-      -layer $layer -adjustment 0.9
+      -layer $layer -adjustment $adjustment
   }
 }
 
