@@ -160,7 +160,7 @@ placement, and the lanes' outer edge columns are closed to M3 and M5 completely.
      - 140
      - 8
    * - cells in the macro row, x 97 to 182 um, after placement
-     - 2,041 (after global route)
+     - not counted
      - 1,721
    * - the same after global route (hold and repair buffers added)
      - 2,041
