@@ -148,6 +148,8 @@ none can. The numbers are those of the sign-off's draw.
      - equivalent, below
    * - lane 27, a bit of the held even beat inverted
      - the lane bench ``tpa_lane_tb``, below
+   * - top 91 of the control draw, the egress slice's output register loaded with no beat
+     - equivalent, below
 
 Inverted bank address bit (top 22)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,6 +173,19 @@ runs, ``element`` reaches the macros only through the command bits, and the writ
 strobes are gated off outside the march. The data bit that it selects is zero in the clear phase
 for both the old element (5) and zero. The run takes its 2,577 cycles in both, which the bench
 measures to within a few cycles through ``irq``.
+
+Egress slice load without a beat (top 91 of the control draw)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's later draw on run top-strip-3 has two survivors: the inverted bank address bit
+above (number 24 of its full draw) and this one. The mutant ties the beat's valid bit to 1 in
+the output register's load term, so the register loads whenever it is open, with or without a
+beat. ``egress_valid`` keeps its own next state (a skid or a taken beat), so an extra load
+happens only in a cycle after which ``egress_valid`` is low. The data then changes while no
+beat is presented, which the interface leaves free (Beguine-TPA interface, section
+"Streams": ``egress_data`` must hold only while ``egress_valid`` is high). A presented beat is never
+overwritten, since an open register with a skid or a beat loads that beat in both designs. No
+port can tell the two apart; only the register's activity differs.
 
 Lane reset terms (lane 22, 108, 111)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

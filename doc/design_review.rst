@@ -230,7 +230,9 @@ Bench runs are named by their plusargs.
        lanes, the send is a BUFx16f, and the global router keeps M3 and M5 along the lanes'
        edges and in the channels to a tenth. In top-strip-4, 59 of 789 wires still took a
        long M3 or M5 run, 23 at the die's west edge, and detailed routing did not converge
-       (R24). Open.
+       (R24), nor did it in top-strip-5 with six spine rows and each crossing's two cells in
+       one corridor. On top-strip-3's routed wires a BUFx24 send still leaves 990.8 ps at the
+       worst receiver. The flow keeps top-strip-3's crossing, which routes. Open.
      - the electrical check of the top's sign-off
    * - R24
      - The crossing's spine rows take all nine full rows under the egress buffer macros, and
@@ -239,6 +241,9 @@ Bench runs are named by their plusargs.
        detailed routing iterations 1,520 markers were left, almost all of them there
        (top-strip-3: 141).
      - high
-     - Open. The crossing needs fewer spine rows under the macro row (its egress sends, BUFx16f,
-       are most of that width), or the egress sends a place west of the macro row.
+     - Open. With six rows, three full rows given back under the macros (top-strip-5), 1,014
+       markers were left after five iterations and 717 after ten, nearly all on the egress
+       buffer's own nets between the macros' pins and the rows under them. The crossing's
+       spine cells must stand clear of the macro row's width, which the M7 corridors over
+       lane 1 do not allow as drawn.
      - detailed routing of the top, and the routing check of its sign-off

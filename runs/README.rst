@@ -130,6 +130,17 @@ detailed router's count. Area is standard-cell area without macros.
      - 1,239 after 10 iterations
      - 
      - 
+   * - top-strip-5
+     - beguine_tpa
+     - f633e71
+     - global route of the six-row crossing; detailed route stopped after 10 iterations, not converging
+     - +51.5 (estimate)
+     - 0
+     - +4.9 (estimate)
+     - 0
+     - 717 after 10 iterations
+     - 
+     - 
    * - lane sign-off on the strip bench
      - tpa_lane
      - 11fe12a
@@ -170,3 +181,6 @@ Records
 * `top-strip-4 <top-strip-4.rst>`_: the crossing fenced over the lanes' M7 corridors, the
   global router kept off the channels' M3 and M5, and the detailed route that the displaced
   spine cells jammed in the macro row.
+* `top-strip-5 <top-strip-5.rst>`_: the crossing on six spine rows and aligned corridors,
+  whose detailed route still jams in the macro row, and why a stronger send cannot meet the
+  slew on the routed wires.

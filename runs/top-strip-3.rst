@@ -98,10 +98,34 @@ With the clock nets routed first, the lane taps' routes no longer detour, and th
 pins arrive within 4 ps of the west lanes' (60.4 ps apart in top-strip-2). Every flat clock
 figure is now within its budget.
 
+Whole sign-off
+--------------
+
+Neither later placement of the crossing routed (`top-strip-4 <top-strip-4.rst>`_,
+`top-strip-5 <top-strip-5.rst>`_), so this layout had its whole sign-off afterwards
+(``signoff run signoff/beguine_tpa.toml -j 8``, signoff 1.6d, 31 minutes, on the commit that
+adds this section, whose crossing scripts are again those of ffa8e9a that built this layout):
+
+::
+
+   SIGNOFF OPEN beguine_tpa (not signed off): 25 passed; open: routing, lvs, slack, electrical, record
+   fail shorts: 1 shorts: crossing_wire_455 to u_egress/read_data[173]
+   fail slew/func/SS: 340 pins over; worst crossing_receive_304/A 1.076 ns (at most 0.32)
+   fail hold/func/FF: -0.004069 ns, u_sequencer/egr_rd_addr[7]$_DFF_P_/QN to u_ingress/ing_data[116]$_DFF_P_/SI
+
+Every open item is a row of signoff/pending. Function, logic, equivalence, crossings, bench,
+gate simulation, coverage, mutants, ir, power, grid, drc (on 168 of 840 windows) and the
+timing checks other than slack and slew pass. The mutants leave two survivors, both argued in
+doc/bench_notes.rst. Our own checks on the same layout:
+
+::
+
+   make check-slvt          lane 21.7%, top 15.8%, whole array 21.2% SLVT: PASS
+   make check-scan-top      40 chains, 17,470 scan flops: every chain PASS
+   make check-gates-flat    12 runs on the flat final netlists (MBIST of 34 macros, workload
+                            256 cycles a slice, stream patterns): 12 passed
+
 What was not run
 ----------------
 
-- The rest of the sign-off (function, logic, layout and decks checks, ir, power and lvs) was
-  not run on this layout: the next run changes the placement of the crossing, so the whole
-  sign-off is kept for it. The two routing markers were read from the router's report.
 - No ECO was run on the two hold misses or the two markers.

@@ -83,12 +83,8 @@ foreach inst [dict keys $spine_cells] {
 # M7, where no repeater can stand. A sized buffer drives it at one end and another receives it
 # at the other, and the wire between them is held so that repair leaves it as one piece.
 # Nets with loads on both sides or many loads (readies, resets, enables) stay free for repair,
-# which buffers them through the channels. The sending buffer is a BUFx16f: a BUFx4f left a
-# tenth of the straight wires over the slew limit at SS.
-set send_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set receive_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set spine_crossing {}
-set strip_crossing {}
+# which buffers them through the channels.
+set crossing_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set crossings 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
@@ -123,8 +119,8 @@ foreach net [$block getNets] {
   if {$far != [llength $loads]} {
     continue
   }
-  set send [odb::dbInst_create $block $send_master "crossing_send_$crossings"]
-  set receive [odb::dbInst_create $block $receive_master "crossing_receive_$crossings"]
+  set send [odb::dbInst_create $block $crossing_master "crossing_send_$crossings"]
+  set receive [odb::dbInst_create $block $crossing_master "crossing_receive_$crossings"]
   set wire [odb::dbNet_create $block "crossing_wire_$crossings"]
   set received [odb::dbNet_create $block "crossing_received_$crossings"]
   foreach load $loads {
@@ -137,11 +133,11 @@ foreach net [$block getNets] {
   [$receive findITerm Y] connect $received
   $wire setDoNotTouch 1
   if {$from_strip} {
-    dict set strip_crossing $send 1
-    dict set spine_crossing $receive 1
+    dict set strip_cells $send 1
+    dict set spine_cells $receive 1
   } else {
-    dict set spine_crossing $send 1
-    dict set strip_crossing $receive 1
+    dict set spine_cells $send 1
+    dict set strip_cells $receive 1
   }
   incr crossings
 }
@@ -156,7 +152,6 @@ set core [$block getCoreArea]
 set bottom [$north yMin]
 set top [$south yMax]
 set strip_top [$core yMin]
-set row_height 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMin] < [$south xMin] && [$box yMin] >= [$south yMax] && [$box yMax] <= [$north yMin]} {
@@ -166,92 +161,22 @@ foreach row [$block getRows] {
   if {[$box yMax] <= [$south yMin]} {
     set strip_top [expr {max($strip_top, [$box yMax])}]
   }
-  set row_height [$box dy]
 }
 
-# crossing rows
-# In top-strip-2 the crossing cells stood beside their loads, and a third of the wires ran
-# on M3 or M5 in the channels, where the lane abstract leaves those layers open, with up to
-# three times the resistance of a straight M7 wire. The crossing cells therefore get rows of
-# their own at both ends, the spine's lowest rows and the strip's highest, over the interior
-# of the two south lanes, so that every crossing wire drops straight onto M7. The rows are
-# counted from the cells' width at a density of 0.45, and they keep 3 um from the lanes'
-# edges, where the lane abstract leaves M5 open. The spine's side is packed to 0.65: at 0.45
-# it took all nine full rows under the egress buffer macros, the cells it displaced went into
-# the macros' pin gaps, and detailed routing jammed there (top-strip-4). Only rows that span both lanes count, since
-# the rows in the channels reach further.
-set crossing_density 0.45
-set spine_crossing_density 0.65
-set margin [ord::microns_to_dbu 3.0]
-# Column edges off the site grid leave the legalized cells a few nm outside their fence.
-set first_row [lindex [$block getRows] 0]
-set site_origin [lindex [$first_row getOrigin] 0]
-set site_width [[$first_row getSite] getWidth]
-proc on_site {x up} {
-  upvar site_origin origin site_width width
-  set sites [expr {($x - $origin) / double($width)}]
-  set sites [expr {$up ? ceil($sites) : floor($sites)}]
-  return [expr {$origin + int($sites) * $width}]
+set region [odb::dbRegion_create $block spine]
+odb::dbBox_create $region [$core xMin] $bottom [$south xMax] $top
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region spine]
+foreach inst [dict keys $spine_cells] {
+  $group addInst $inst
 }
 
-set columns {}
-foreach lane {u_lane0 u_lane1} {
-  set box [[$block findInst $lane] getBBox]
-  lappend columns [list [on_site [expr {[$box xMin] + $margin}] 1] \
-    [on_site [expr {[$box xMax] - $margin}] 0]]
+set region [odb::dbRegion_create $block strip]
+odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $strip_top
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region strip]
+foreach inst [dict keys $strip_cells] {
+  $group addInst $inst
 }
-set left [lindex $columns 0 0]
-set right [lindex $columns end 1]
-
-set crossing_bottom [$north yMin]
-set crossing_top [$core yMin]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMin] > $left || [$box xMax] < $right} {
-    continue
-  }
-  if {[$box yMin] >= [$south yMax] && [$box yMax] <= [$north yMin]} {
-    set crossing_bottom [expr {min($crossing_bottom, [$box yMin])}]
-  }
-  if {[$box yMax] <= [$south yMin]} {
-    set crossing_top [expr {max($crossing_top, [$box yMax])}]
-  }
-}
-
-set column_width 0
-foreach column $columns {
-  incr column_width [expr {[lindex $column 1] - [lindex $column 0]}]
-}
-
-proc crossing_rows {cells column_width density} {
-  set width 0
-  foreach inst [dict keys $cells] {
-    incr width [[$inst getMaster] getWidth]
-  }
-  return [expr {int(ceil($width / ($column_width * $density)))}]
-}
-set spine_rows [crossing_rows $spine_crossing $column_width $spine_crossing_density]
-set strip_rows [crossing_rows $strip_crossing $column_width $crossing_density]
-set spine_split [expr {$crossing_bottom + $spine_rows * $row_height}]
-set strip_split [expr {$crossing_top - $strip_rows * $row_height}]
-
-# Global placement reads a fence of several boxes as its bounding box, so each fence here is
-# one box and none overlaps another. The crossing fences span the middle channel too, and
-# fence_release.tcl narrows them to the two lanes' columns for detailed placement.
-proc fence {block name cells box} {
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}$box
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region $name]
-  foreach inst [dict keys $cells] {
-    $group addInst $inst
-  }
-}
-
-fence $block spine $spine_cells [list [$core xMin] $spine_split [$south xMax] $top]
-fence $block spine_crossing $spine_crossing [list $left $crossing_bottom $right $spine_split]
-fence $block strip $strip_cells [list [$core xMin] [$core yMin] [$core xMax] $strip_split]
-fence $block strip_crossing $strip_crossing [list $left $strip_split $right $crossing_top]
-utl::info FLW 907 "crossing cells fenced into $spine_rows spine rows and $strip_rows strip rows"
 utl::info FLW 906 "[dict size $strip_cells] cells fenced into the port strip, [dict size $spine_cells] into the spine"
 global_connect
