@@ -277,8 +277,8 @@ The array is timed and characterized at the three ASAP7 corners below.
      - timing sign-off (setup and hold)
 
 The power virus is the testbench's workload run, with random residues in all lanes and both
-streams saturated. In run top-strip-2 the sign-off's power check gave 280.1 mW on it at TT, of which 226.5 mW are
-the four lanes at 56.6 mW each from their own run. The IR runs count
+streams saturated. In run top-strip-3 the sign-off's power check gave 279.4 mW on it at TT,
+of which 226.5 mW are the four lanes at 56.6 mW each from their own run. The IR runs count
 every ``fakeram_256x64`` at 1.2 mW and every ``fakeregfile_64x64`` at 0.5 mW, 36.6 mW for the
 34 macros, and the logic at the workload's activity. The array's own drop, from the bumps down
 to the rails, must stay within 3% of the supply on each rail at 1.25 times the power-virus
@@ -299,10 +299,9 @@ mesh (2 um straps, a VDD and a VSS strap every 6 um), so a pad anywhere on the a
 straps of its net.
 
 The top's drop is analysed at these nominal bump positions and again with the whole grid moved
-by half a pitch (25 um) in x and y. In run top-strip-2 the top's static drop is 1.48%
-on VDD and 1.22% on VSS at the nominal bump positions, and 1.18% on VDD and
-1.22% on VSS with the grid moved, against the top's share of 1.8% at the simulated
-power.
+by half a pitch (25 um) in x and y. In run top-strip-3 the top's static drop is 1.48% on VDD
+and 1.22% on VSS at the nominal bump positions, and 1.18% on VDD and 1.21% on VSS with the
+grid moved, against the top's share of 1.8% at the simulated power.
 
 Test
 ----

@@ -84,17 +84,23 @@ again:
    :header-rows: 1
 
    * - Send buffer
+     - receivers over 320 ps
      - worst receiver slew
    * - BUFx4f (as routed)
+     - 326
      - 1,075.7 ps
    * - BUFx16f
+     - 227
      - 997.5 ps
    * - BUFx24
+     - 225
      - 990.8 ps
 
-The slew is set by the wire (its runs on M3 and M5 down the channels), so resizing on the
-routed top does not meet the limit, and the only fix is a route on M7, as in top-strip-4 and
-this run.
+Of the 326 wires over the limit as routed, 188 have a run of more than 20 um on M3 or M5 down
+the middle channel (137) or along the die's west edge (51), and 100 run on M7 but are 250 to
+300 um long in all, against about 200 um for the wires that meet the limit, since their two
+cells stand beside their loads far from the corridor. The slew is set by the wire, its runs
+on M3 and M5 and its length, so resizing on the routed top does not meet the limit. The fix needs short M7 routes, as in top-strip-4 and this run.
 
 Result
 ------
