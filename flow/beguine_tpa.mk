@@ -29,14 +29,15 @@ TOP_LANE_FILES := $(TOP_LANE_VIEWS)/tpa_lane.lef \
   $(TOP_LANE_VIEWS)/tpa_lane_slow.lib \
   $(TOP_LANE_VIEWS)/tpa_lane_fast.lib
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-clean
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
-top-route: $(TOP_RESULTS)/5_route.odb
+top-route: $(TOP_RESULTS)/5_3_fillcell.odb
+top-eco: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 
 TOP_CONFIG := $(TOP_SCRIPTS)/config.mk
@@ -56,7 +57,8 @@ TOP_STAMP_CONFIG := --config $(TOP_CONFIG) --set PLATFORM_DIR=$(FLOW_HOME)/platf
 $(eval $(call stage_stamp,TOP,1_synth,,top-synth,,$(TOP_CONFIG) $(TOP_COMMON)/synth.mk \
   $(TOP_SDC) $(SIGNOFF_SDC) $(TOP_LANE_FILES) --value 'dont_use=$(TOP_DONT_USE)' \
   --value 'flow_home=$(FLOW_HOME)' --audit $(TOP_SCRIPTS) --mapped '$(STAGE_VARS)' \
-  --known $(TOP_SCRIPTS)/route.mk))
+  --known $(TOP_SCRIPTS)/route.mk --known $(TOP_SCRIPTS)/eco.tcl \
+  --known $(TOP_SCRIPTS)/extract.tcl))
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/1_synth.stamp
 	$(STAGE_BEGIN)
 	$(TOP_FLOW) do-yosys-canonicalize
@@ -132,17 +134,30 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/5_1_grt.stamp | $(TOP_RESULTS)/4_cts.o
 	$(STAGE_END)
 
 # detailed route and filler
-$(eval $(call stage_stamp,TOP,5_route,5_1_grt,top-route))
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/5_route.stamp | $(TOP_RESULTS)/5_1_grt.odb
+$(eval $(call stage_stamp,TOP,5_route,5_1_grt,top-route,$(TOP_RESULTS)/5_3_fillcell.odb))
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/5_route.stamp | $(TOP_RESULTS)/5_1_grt.odb
 	$(STAGE_BEGIN)
 	$(TOP_FLOW) do-5_2_route
 	$(TOP_FLOW) do-5_3_fillcell
-	$(TOP_FLOW) do-5_route
-	$(TOP_FLOW) do-5_route.sdc
+	$(STAGE_END)
+
+# hold ECO on the extracted routes
+# It writes 5_route.odb and its SDC in place of ORFS's copy of the filled database. Extraction
+# runs in sessions of its own, before and after, because it rewrites the routed wires and
+# drops the detailed router's patches.
+$(eval $(call stage_stamp,TOP,5_eco,5_route,top-eco,$(TOP_RESULTS)/5_route.odb, \
+  $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/extract.tcl))
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/5_eco.stamp | $(TOP_RESULTS)/5_3_fillcell.odb
+	$(STAGE_BEGIN)
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_eco_before \
+	  EXTRACT_DB=5_3_fillcell.odb EXTRACT_SPEF=5_eco_before.spef
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=5_eco_after \
+	  EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_eco_after.spef
 	$(STAGE_END)
 
 # extraction and final report
-$(eval $(call stage_stamp,TOP,6_final,5_route,top-final))
+$(eval $(call stage_stamp,TOP,6_final,5_eco,top-final))
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/6_final.stamp | $(TOP_RESULTS)/5_route.odb
 	$(STAGE_BEGIN)
 	$(TOP_FLOW) do-finish

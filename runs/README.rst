@@ -141,6 +141,17 @@ detailed router's count. Area is standard-cell area without macros.
      - 717 after 10 iterations
      - 
      - 
+   * - top-eco-1
+     - beguine_tpa
+     - the commit that records it, on top-strip-3's routes
+     - hold ECO (30 cells swapped to RVT), finish, GDS, whole sign-off
+     - +53.3 (sign-off)
+     - 0
+     - +5.0 (FF, sign-off)
+     - 0
+     - 2
+     - 18,768
+     - 2,709
    * - lane sign-off on the strip bench
      - tpa_lane
      - 11fe12a
@@ -181,6 +192,8 @@ Records
 * `top-strip-4 <top-strip-4.rst>`_: the crossing fenced over the lanes' M7 corridors, the
   global router kept off the channels' M3 and M5, and the detailed route that the displaced
   spine cells jammed in the macro row.
+* `top-eco-1 <top-eco-1.rst>`_: the hold ECO on the routed top, why its first version's
+  detailed route exploded, and the threshold-voltage swap that met hold without moving a wire.
 * `top-strip-5 <top-strip-5.rst>`_: the crossing on six spine rows and aligned corridors,
   whose detailed route still jams in the macro row, and why a stronger send cannot meet the
   slew on the routed wires.
