@@ -106,6 +106,10 @@ What was not run
 ----------------
 
 - No routed change was made, so the two routing markers and the lvs short stay. The reroute
-  round them was stopped (above).
+  round them was stopped (above). A probe that destroyed only the wires of the four nets at
+  the markers and at the pin of ``DRT-1231`` found 322 violations in its first pass over the
+  ECO's database: a detailed route started afresh on the finished route judges it anew and
+  must clean far more than the two markers, so a metal ECO here costs about as much as the
+  flow's route.
 - The layout picture is top-strip-3's (``beguine_tpa_final_3.png``), since the ECO changes no
   shape but the swapped cells' threshold layer.
