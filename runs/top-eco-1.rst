@@ -109,7 +109,11 @@ What was not run
   round them was stopped (above). A probe that destroyed only the wires of the four nets at
   the markers and at the pin of ``DRT-1231`` found 322 violations in its first pass over the
   ECO's database: a detailed route started afresh on the finished route judges it anew and
-  must clean far more than the two markers, so a metal ECO here costs about as much as the
-  flow's route.
+  must clean far more than the two markers. Its nine iterations (322, 291, 285, 6, 4, 4, 2, 2
+  and 2 markers, 45 minutes at 8 threads) ended on two markers at the same pin edge of egress
+  buffer macro 2 as before, an M4 spacing between ``u_egress/_0209_`` and the macro and an
+  M6 short between ``u_egress/_0207_`` and ``u_egress/read_data[168]``. The cells that stand
+  against that pin edge leave too little room, which a reroute cannot change, so the fix
+  belongs in placement (a keep-out along the buffer macros' pin edges) in the next routed run.
 - The layout picture is top-strip-3's (``beguine_tpa_final_3.png``), since the ECO changes no
   shape but the swapped cells' threshold layer.
