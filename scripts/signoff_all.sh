@@ -34,8 +34,12 @@ signoff_step() {
   esac
 }
 
-# lane, then the top on the committed lane views
-step lane-final make lane-final
+# both levels side by side
+# The top is built on the committed lane views, so only its GDS merge waits for the lane.
+step lane-final make lane-final &
+lane_job=$!
+step top-eco make top-eco
+wait "$lane_job" || failed+=(lane-final)
 step lane-views make lane-views
 step top-final make top-final
 
