@@ -141,7 +141,7 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/5_route.stamp | $(TOP_RESULTS)/5_
 	$(TOP_FLOW) do-5_3_fillcell
 	$(STAGE_END)
 
-# hold ECO on the extracted routes
+# slew and hold ECO on the extracted routes
 # It writes 5_route.odb and its SDC in place of ORFS's copy of the filled database. Extraction
 # runs in sessions of its own, before and after, because it rewrites the routed wires and
 # drops the detailed router's patches.

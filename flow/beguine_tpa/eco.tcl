@@ -1,4 +1,4 @@
-# Hold ECO on the routed top
+# Slew and hold ECO on the routed top
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -14,11 +14,80 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/5_eco_before.spef
 }
 
+# slew
+# A pin over the slew limit on the extracted routes has too weak a driver for its wire. The
+# driver is swapped to its faster twin (RVT to LVT, LVT to SLVT), which keeps its outline and
+# pins, so no wire moves. A swap that does not lower the slew, or that takes the worst hold
+# slack below the margin, is undone, and the hold rounds below leave the swapped cells alone.
+proc slew_violators {} {
+  sta::with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc slew_driver {pin} {
+  foreach net [get_nets -quiet -of_objects [get_pins $pin]] {
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[get_property $other direction] eq "output"} {
+        return [get_cells -of_objects $other]
+      }
+    }
+  }
+  return ""
+}
+
+set db [ord::get_db]
+set margin $::env(HOLD_SLACK_MARGIN)
+set slew_swapped {}
+for {set round 1} {$round <= 2} {incr round} {
+  set violators [slew_violators]
+  utl::info FLW 945 "Slew round $round: [llength $violators] pins over the limit"
+  set round_swaps 0
+  foreach pin $violators {
+    set cell [slew_driver $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[regsub {_R$} $master {_L} twin] == 0 && [regsub {_L$} $master {_SL} twin] == 0} {
+      continue
+    }
+    if {[$db findMaster $twin] eq "NULL"} {
+      continue
+    }
+    set slew_before [get_property [get_pins $pin] slew_max]
+    set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    replace_cell $name $twin
+    set slew_after [get_property [get_pins $pin] slew_max]
+    set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$slew_after >= $slew_before || $hold_after < min($hold_before, $margin)} {
+      replace_cell $name $master
+      continue
+    }
+    dict set slew_swapped $name 1
+    incr round_swaps
+    utl::info FLW 946 "$name $master to $twin: slew at $pin\
+      [format %.1f $slew_before] to [format %.1f $slew_after] ps"
+  }
+  if {$round_swaps == 0} {
+    break
+  }
+}
+utl::info FLW 947 "[dict size $slew_swapped] drivers swapped for slew"
+
 # Hold is mended by swapping cells on the short paths to their slower RVT twins. A twin has
 # the same outline and pins, so the routes stay as they are and no cell moves. Inserted
 # buffers would need a new detailed route, which on this top takes as long as the flow's own.
 # A swap that lowers the worst setup slack is undone.
-set margin $::env(HOLD_SLACK_MARGIN)
 set setup_floor [sta::time_sta_ui [sta::worst_slack_cmd max]]
 utl::info FLW 940 "Worst setup slack before the ECO [format %.2f $setup_floor] ps"
 
@@ -49,7 +118,6 @@ proc hold_ends {margin} {
 # Each path is read before any swap, since a netlist edit leaves the found paths stale. A
 # slower register also loads its clock leaf a little differently, which can move a
 # neighbour's hold, so the search is repeated a few times.
-set db [ord::get_db]
 set swaps 0
 for {set round 1} {$round <= 4} {incr round} {
   set plan {}
@@ -64,7 +132,7 @@ for {set round 1} {$round <= 4} {incr round} {
       set inst [$block findInst $name]
       set master [[$inst getMaster] getName]
       if {![regsub {_(SL|L)$} $master {_R} twin] || [$inst isDoNotTouch]
-          || [$db findMaster $twin] eq "NULL"} {
+          || [$db findMaster $twin] eq "NULL" || [dict exists $slew_swapped $name]} {
         continue
       }
       set hold_before [get_property [get_pins $endpoint] slack_min]
