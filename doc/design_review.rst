@@ -7,7 +7,7 @@ fixed. R1 to R9 are those findings. R10 to R13 are four further cases, settled a
 the Beguine-TPA specification. R14 to R16 come from the review of the port strip change, which
 followed the first routed top (run top-route-1), and R17 to R19 are the faults that run itself
 showed. R20 to R24 come from the routed runs of the design with the strip (top-strip-1 to
-top-strip-4).
+top-strip-6).
 
 Bench runs are named by their plusargs.
 
@@ -231,8 +231,10 @@ Bench runs are named by their plusargs.
        edges and in the channels to a tenth. In top-strip-4, 59 of 789 wires still took a
        long M3 or M5 run, 23 at the die's west edge, and detailed routing did not converge
        (R24), nor did it in top-strip-5 with six spine rows and each crossing's two cells in
-       one corridor. On top-strip-3's routed wires a BUFx24 send still leaves 990.8 ps at the
-       worst receiver. The flow keeps top-strip-3's crossing, which routes. Open.
+       one corridor, nor in top-strip-6 with the egress direction over the west lane only. On
+       top-strip-3's routed wires a BUFx24 send still leaves 990.8 ps at the worst receiver,
+       while a straight 190 um M7 wire with a BUFx16f send stays near 165 ps. The flow keeps
+       top-strip-3's crossing, which routes. Open after three attempts.
      - the electrical check of the top's sign-off
    * - R24
      - The crossing's spine rows take all nine full rows under the egress buffer macros, and
@@ -243,7 +245,10 @@ Bench runs are named by their plusargs.
      - high
      - Open. With six rows, three full rows given back under the macros (top-strip-5), 1,014
        markers were left after five iterations and 717 after ten, nearly all on the egress
-       buffer's own nets between the macros' pins and the rows under them. The crossing's
-       spine cells must stand clear of the macro row's width, which the M7 corridors over
-       lane 1 do not allow as drawn.
+       buffer's own nets between the macros' pins and the rows under them. With the egress
+       sends over the west lane and two rows of receivers under the macros (top-strip-6),
+       1,548 were left after five iterations, 941 on M6 in the same row, since the egress
+       data then runs west through it. The macro row is the limit either way: a crossing on
+       straight M7 needs the egress buffer's output register and its sends clear of that row,
+       which the spine as drawn does not allow.
      - detailed routing of the top, and the routing check of its sign-off

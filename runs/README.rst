@@ -141,6 +141,17 @@ detailed router's count. Area is standard-cell area without macros.
      - 717 after 10 iterations
      - 
      - 
+   * - top-strip-6
+     - beguine_tpa
+     - b307b03
+     - global route of the egress crossing over the west lane; detailed route stopped after 5 iterations, not converging
+     - +59.6 (estimate)
+     - 0
+     - +5.0 (estimate)
+     - 0
+     - 1,548 after 5 iterations
+     - 
+     - 
    * - top-eco-1
      - beguine_tpa
      - the commit that records it, on top-strip-3's routes
@@ -197,3 +208,6 @@ Records
 * `top-strip-5 <top-strip-5.rst>`_: the crossing on six spine rows and aligned corridors,
   whose detailed route still jams in the macro row, and why a stronger send cannot meet the
   slew on the routed wires.
+* `top-strip-6 <top-strip-6.rst>`_: the egress crossing over the west lane only, which draws
+  the egress data through the macro row on M6 and jams detailed routing there too, and a
+  trial with both directions over the west lane that does not route globally.

@@ -61,7 +61,7 @@ The nets named in them are mostly the egress buffer's own:
    344 u_egress/read_data[*]          macro outputs to the output register
    278 u_egress/_*_                   egress buffer logic
    210 u_egress/g_macro[*].u_regfile/net*
-   152 buffer_fields[*]                write data into the macros
+   152 buffer_fields[*]                egress data to the crossing sends
    122 egr_data[*]                     lane results into the buffer
     57 crossing_wire_*, crossing_received_*
 

@@ -52,37 +52,3 @@ set_global_routing_layer_adjustment M7 0
 # to M6 and M7, every register arrived 9 to 33 ps earlier than estimated, and the overflow
 # stayed at zero. ORFS reads this setting after this script.
 set ::env(ENABLE_RESISTANCE_AWARE) 1
-
-# crossing wires
-# The lane abstract leaves M3 and M5 open along the lanes' edges, and with the channels beside
-# them that gave the strip-to-spine crossing a vertical path off M7. A fifth of its wires took
-# it (top-strip-2, and 209 of 789 in a trial with the crossing cells fenced over the lanes), at
-# two to three times the resistance of M7, and their receivers missed the slew limit. M3 and
-# M5 keep a tenth of their capacity there, enough for the channel cells' own pins, so the long
-# vertical runs over the lanes' height go to M7 (70 wires kept a vertical run of over 20 um
-# on M3 or M5 in that trial, most of them at the die's west edge, which now counts too).
-set south_west [[[ord::get_db_block] findInst u_lane0] getBBox]
-set south_east [[[ord::get_db_block] findInst u_lane1] getBBox]
-set die [[ord::get_db_block] getDieArea]
-set low [expr {[ord::dbu_to_microns [$south_west yMin]] + 1.0}]
-set high [expr {[ord::dbu_to_microns [$south_west yMax]] - 1.0}]
-set edge 2.5
-set columns [list \
-  [list [ord::dbu_to_microns [$die xMin]] [expr {[ord::dbu_to_microns [$south_west xMin]] + $edge}]] \
-  [list [expr {[ord::dbu_to_microns [$south_west xMax]] - $edge}] [expr {[ord::dbu_to_microns [$south_east xMin]] + $edge}]] \
-  [list [expr {[ord::dbu_to_microns [$south_east xMax]] - $edge}] [expr {[ord::dbu_to_microns [$south_east xMax]] + 0.8}]]]
-# The lanes' outer edges hold no pins over that height, so they are closed completely: with a
-# tenth left, 23 crossing wires still ran down the die's west edge in top-strip-4.
-foreach column $columns adjustment {1.0 0.9 1.0} {
-  foreach layer {M3 M5} {
-    set_global_routing_region_adjustment [list [lindex $column 0] $low [lindex $column 1] $high] \
-      -layer $layer -adjustment $adjustment
-  }
-}
-
-# The crossing wires now meet in the M7 corridors, and where two ends sit in different
-# corridors they jog on M6 over a lane, between the lanes' own M6 straps. Negotiation takes
-# longer there: with the flow's 30 rounds one layout of the fenced crossing ended with no
-# overflow and the next with 2 gcells over on M6 (top-strip-4). ORFS reads this after this
-# script.
-set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 60 -congestion_report_iter_step 5 -verbose"

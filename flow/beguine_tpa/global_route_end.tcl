@@ -33,8 +33,5 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# The flow's own reports leave out the slew at the held crossing wires' receivers.
-report_check_types -max_slew -violators > $::env(REPORTS_DIR)/5_global_route_slew.rpt
-
 # Detailed routing takes its layer range from the database, so signals go back to M2 to M7.
 set_routing_layers -signal M2-M7 -clock M4-M7
