@@ -138,7 +138,7 @@ sends over the west lane with the macros' read data crossing the macro row on M7
 grid, or a second register stage in the middle channel, which is an RTL change.
 
 The flow goes back to top-strip-3's crossing, which routes, and keeps the macros' pin-side
-keep-out and the slew swaps of the ECO stage (run top-strip-7).
+keep-out and the slew swaps of the ECO stage. No routed run has them yet.
 
 What was not run
 ----------------
