@@ -52,3 +52,10 @@ set_global_routing_layer_adjustment M7 0
 # to M6 and M7, every register arrived 9 to 33 ps earlier than estimated, and the overflow
 # stayed at zero. ORFS reads this setting after this script.
 set ::env(ENABLE_RESISTANCE_AWARE) 1
+
+# Crossing wires whose two ends stand apart jog on M6 over a lane, between the lanes' own M6
+# straps, and negotiation takes longer there. With the flow's 30 rounds the first global route
+# of top-strip-4 ended with 2 gcells over on M6, and that of the release run (top-strip-3's
+# crossing with the macros' pin-side keep-out) with 1, on crossing_wire_64 over the east lane.
+# ORFS reads this after this script.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 60 -congestion_report_iter_step 5 -verbose"
