@@ -7,7 +7,7 @@ fixed. R1 to R9 are those findings. R10 to R13 are four further cases, settled a
 the Beguine-TPA specification. R14 to R16 come from the review of the port strip change, which
 followed the first routed top (run top-route-1), and R17 to R19 are the faults that run itself
 showed. R20 to R24 come from the routed runs of the design with the strip (top-strip-1 to
-top-strip-6).
+top-strip-7).
 
 Bench runs are named by their plusargs.
 
@@ -197,8 +197,10 @@ Bench runs are named by their plusargs.
        with seven markers it never cleared.
      - medium
      - The floorplan keeps the core's M5 straps out of the macros' pin-side halo, and the
-       macros' own M5 pairs start 0.84 um in from the pin edge. The gap stays crowded, and
-       three markers were left there in top-strip-2.
+       macros' own M5 pairs start 0.84 um in from the pin edge. The gap stays crowded: three
+       markers were left there in top-strip-2 and two in top-strip-3. A 2.5 um placement
+       keep-out on the pin side pushed the buffer's read-data logic out of the gaps and
+       jammed detailed routing in the macro row (top-strip-7), so it was taken out. Open.
      - the routing and lvs checks of the top's sign-off
    * - R21
      - The tree builder ran with the strip's registers among its sinks and placed the register

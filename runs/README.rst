@@ -152,6 +152,28 @@ detailed router's count. Area is standard-cell area without macros.
      - 1,548 after 5 iterations
      - 
      - 
+   * - top-strip-7
+     - beguine_tpa
+     - 26993b8, 68026b3
+     - top-strip-3's flow with the buffer macros' pin-side keep-out, in a clean clone; detailed route stopped after 8 iterations, not converging
+     - +28.7 (estimate)
+     - 0
+     - +0.5 (estimate)
+     - 0
+     - 1,114 after 8 iterations
+     - 
+     - 
+   * - lane rebuilt in a clean clone
+     - tpa_lane
+     - 26993b8
+     - lane from the checkout to GDS and its whole sign-off: SIGNOFF PASS, 29 checks; final netlist identical to lane-route-2's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - top-eco-1
      - beguine_tpa
      - the commit that records it, on top-strip-3's routes
@@ -211,3 +233,6 @@ Records
 * `top-strip-6 <top-strip-6.rst>`_: the egress crossing over the west lane only, which draws
   the egress data through the macro row on M6 and jams detailed routing there too, and a
   trial with both directions over the west lane that does not route globally.
+* `top-strip-7 <top-strip-7.rst>`_: the keep-out on the buffer macros' pin side, which pushes
+  the buffer's read-data logic out of the pin gaps and jams detailed routing in the macro row,
+  and the 60 global routing rounds its crossing needed.

@@ -137,8 +137,9 @@ would need a different spine, for example the egress buffer's output register an
 sends over the west lane with the macros' read data crossing the macro row on M7 above the
 grid, or a second register stage in the middle channel, which is an RTL change.
 
-The flow goes back to top-strip-3's crossing, which routes, and keeps the macros' pin-side
-keep-out and the slew swaps of the ECO stage. No routed run has them yet.
+The flow goes back to top-strip-3's crossing, which routes, with the slew swaps of the ECO
+stage. The macros' pin-side keep-out that came with this run was then tried on top-strip-3's
+crossing in top-strip-7, jammed detailed routing there too, and was taken out.
 
 What was not run
 ----------------
