@@ -76,6 +76,10 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 # chain crosses a lane.
 export SCAN_CHAINS = clk {32 33 34 35} axil_clk {36} strip {37 38 39}
 export SCAN_GROUPS = strip {u_ingress_slice/* u_egress_slice/*}
+# The spine's chains pass the egress buffer macros one gap at a time. Ordered by height
+# alone, about 18 hops crossed each macro over its pin edge, where run top-strip-3 kept its
+# two routing markers.
+export SCAN_COLUMN_MACROS = u_egress/g_macro*u_macro
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_MAX_LENGTH = 600

@@ -60,11 +60,71 @@ foreach inst [$block getInsts] {
   }
 }
 set buffer_macros [lsort -dictionary $buffer_macros]
+
+# Lanes that write a macro, found back from its write data through the collar and registers.
+proc writer_lanes {block name lane_master} {
+  set lanes {}
+  set seen {}
+  set nets {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[string match wdata_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[$inst getMaster] eq $lane_master} {
+        dict set lanes [$inst getName] 1
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"
+            && [[$input getMTerm] getName] ni {CLK SI SE}} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict keys $lanes]
+}
+
+# A lane's egress pins lie under its own column. The macros are placed west to east by the
+# mean x of the lanes that write them, so that read data bound for the west column does not
+# pass over the pin edge of a macro that feeds the east one.
+set ordered {}
+foreach name $buffer_macros {
+  set lanes [writer_lanes $block $name $lane]
+  if {[llength $lanes] == 0} {
+    utl::error FLW 907 "no lane writes $name"
+  }
+  set x 0.0
+  foreach writer $lanes {
+    set x [expr {$x + [ord::dbu_to_microns [[[$block findInst $writer] getBBox] xMin]]}]
+  }
+  lappend ordered [list [expr {$x / [llength $lanes]}] $name]
+  utl::info FLW 908 "$name written by [lsort $lanes]"
+}
+set buffer_macros [lmap entry [lsort -real -index 0 $ordered] {lindex $entry 1}]
+
 set buffer_master [[$block findInst [lindex $buffer_macros 0]] getMaster]
 set buffer_height [ord::dbu_to_microns [$buffer_master getHeight]]
 
-# The macros stand side by side over the east lane column, each with a routing gap on its
-# west side, where its pins are. The first one faces the middle channel, which keeps every
+# The macros stand side by side over the east lane column in that order, each with a routing
+# gap on its west side, where its pins are. The first one faces the middle channel, which keeps every
 # macro clear of the channel rows. The y position is kept on the M4 track pitch so that
 # the pins sit on tracks.
 set buffer_pitch 14.0

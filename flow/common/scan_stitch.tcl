@@ -17,6 +17,48 @@ set exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}
 # under the group's name in SCAN_CHAINS, which run along the row rather than up the block.
 set groups [expr {[info exists ::env(SCAN_GROUPS)] ? $::env(SCAN_GROUPS) : {}}]
 
+# SCAN_COLUMN_MACROS names a row of macros by instance pattern, for example
+# "u_egress/g_macro*". Between two of them a chain visits one gap at a time, down one gap
+# and up the next. Ordered by height alone, it would hop across a macro at every few flops,
+# and those hops crowd the macro's pin edge.
+set column_edges {}
+if {[info exists ::env(SCAN_COLUMN_MACROS)]} {
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(SCAN_COLUMN_MACROS) {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend column_edges [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  if {[llength $column_edges] == 0} {
+    utl::error FLW 717 "no macro matches SCAN_COLUMN_MACROS $::env(SCAN_COLUMN_MACROS)"
+  }
+  set column_edges [lsort -integer $column_edges]
+}
+
+# Order flops by height, first downward, one gap between column macros after another with
+# the direction turned at each. Returns the order and the direction after the last gap.
+proc scan_columns {flops downward edges} {
+  set columns {}
+  foreach flop $flops {
+    set column 0
+    foreach edge $edges {
+      if {[lindex $flop 0] > $edge} {
+        incr column
+      }
+    }
+    dict lappend columns $column $flop
+  }
+  set order {}
+  foreach column [lsort -integer [dict keys $columns]] {
+    set sense [expr {$downward ? "-decreasing" : "-increasing"}]
+    lappend order {*}[lsort -integer $sense -index 1 [dict get $columns $column]]
+    set downward [expr {!$downward}]
+  }
+  return [list $order $downward]
+}
+
 # Follow a clock pin back through buffers, inverters and clock gates to its port.
 proc scan_clock_root {iterm} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -161,8 +203,8 @@ dict for {root indices} $chains {
       set down [lsort -integer -increasing -index 0 [lrange $strip 0 [expr {$half - 1}]]]
       set up [lsort -integer -decreasing -index 0 [lrange $strip $half end]]
     } else {
-      set down [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-      set up [lsort -integer -increasing -index 1 [lrange $strip $half end]]
+      lassign [scan_columns [lrange $strip 0 [expr {$half - 1}]] 1 $column_edges] down downward
+      lassign [scan_columns [lrange $strip $half end] $downward $column_edges] up
     }
     set order [concat $down $up]
 
