@@ -6,8 +6,8 @@ concrete cases through it and reported only faults that they could show, and the
 fixed. R1 to R9 are those findings. R10 to R13 are four further cases, settled as rules in
 the Beguine-TPA specification. R14 to R16 come from the review of the port strip change, which
 followed the first routed top (run top-route-1), and R17 to R19 are the faults that run itself
-showed. R20 to R24 come from the routed runs of the design with the strip (top-strip-1 to
-top-strip-7).
+showed. R20 to R25 come from the routed runs of the design with the strip (top-strip-1 to
+top-strip-8).
 
 Bench runs are named by their plusargs.
 
@@ -200,7 +200,8 @@ Bench runs are named by their plusargs.
        macros' own M5 pairs start 0.84 um in from the pin edge. The gap stays crowded: three
        markers were left there in top-strip-2 and two in top-strip-3. A 2.5 um placement
        keep-out on the pin side pushed the buffer's read-data logic out of the gaps and
-       jammed detailed routing in the macro row (top-strip-7), so it was taken out. Open.
+       jammed detailed routing in the macro row (top-strip-7), so it was taken out. With the
+       macros in the order of R25, detailed routing ends with no marker (top-strip-8).
      - the routing and lvs checks of the top's sign-off
    * - R21
      - The tree builder ran with the strip's registers among its sinks and placed the register
@@ -254,3 +255,17 @@ Bench runs are named by their plusargs.
        straight M7 needs the egress buffer's output register and its sends clear of that row,
        which the spine as drawn does not allow.
      - detailed routing of the top, and the routing check of its sign-off
+   * - R25
+     - The egress buffer macros stood in index order, so lane 2's fields in macros 3 and 4
+       were read out west, to their pins under the west column, over macro 2's pin edge. That
+       edge held the most nets of the six (M6: 79 against 34 to 73 on the others, in
+       top-strip-3's routes within 1 um of the edge), and both of top-strip-3's markers. The
+       spine's scan chains, ordered by height across several macro gaps, added about 18 hops
+       over each macro.
+     - high
+     - The floorplan traces each macro's write data back to the lanes and places the macros
+       west to east by the mean x of their writers (0, 3, 1, 4, 2, 5), and the spine's chains
+       take one macro gap at a time. In top-strip-8 global routing needed 6.8% less wire, and
+       detailed routing ended with no marker after eight iterations, against two left after
+       40 in top-strip-3.
+     - detailed routing of the top, and the routing and lvs checks of its sign-off

@@ -746,7 +746,8 @@ Floorplan
    * - spine
      - 181.344 x 37.17
      - from west to east, the AXI4-Lite block, the descriptor queue and sequencer, the ingress
-       registers, the six egress buffer macros in a row and the MBIST controller
+       registers, the six egress buffer macros in a row (macros 0, 3, 1, 4, 2 and 5) and the
+       MBIST controller
    * - channel between the lanes of a row
      - 12 x 180
      - the handshake and control nets between the port strip and the spine, with their repair
@@ -762,7 +763,16 @@ Across the array, two lanes, the middle channel and the east channel make
 ``11.88 + 2 x 180 + 37.17 = 409.05`` um, the whole core, and the die adds 1.08 um at each edge. The lane's width of 84.672 um was set at its
 first placement (run lane-place-1), against the first cut of 90 um. The strip is a whole number
 of rows, and the floorplan step stops if the slices fill more than half of its rows, which
-leaves room for repair and hold buffers. The macros of the lane are ``fakeram_256x64`` (16.72 x
+leaves room for repair and hold buffers.
+
+The egress buffer macros stand in the order of the lanes that write them, west first: macro 0
+(lane 0), 3 (lane 2), 1 (lanes 0 and 1), 4 (lanes 2 and 3), 2 (lane 1) and 5 (lane 3). Lanes 0
+and 2 have their egress pins under the west column, so their read data leaves the row at its
+west end without passing over the pin edge of a macro that feeds the east column. In index
+order, lane 2's fields in macros 3 and 4 ran west over macro 2's pin edge, which then held the
+most nets of the six and both routing markers of run top-strip-3.
+
+The macros of the lane are ``fakeram_256x64`` (16.72 x
 42 um, pins on M4 along one long side), so the input banks are mirrored to face east.
 
 The ingress and egress pins are on M7 on the south edge, in the order given in Beguine-TPA
@@ -843,7 +853,9 @@ Every flop is on a scan chain except the reset synchronizers. Each lane has eigh
 top eight (four on ``clk`` in the spine, three on ``clk`` in the port strip and one on
 ``axil_clk``), each in one clock domain and at most 600 flops long, ordered by placement. Each
 strip chain takes a stretch of the strip, east along its lower half and back west along its
-upper half, so that no chain crosses a lane. The top's chains are stitched after placement. The
+upper half, so that no chain crosses a lane. In the spine a chain takes the gaps between the
+egress buffer macros one at a time, down one gap and up the next, because a chain ordered by
+height alone hops across a macro every few flops. The top's chains are stitched after placement. The
 lane chains reach top ports without being joined. Test enable forces every clock gate open. Scan
 is inserted by the project's own OpenDB script, because ``scan_replace`` fails on ASAP7. The
 chain map is given in Beguine-TPA integration notes.

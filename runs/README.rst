@@ -163,6 +163,17 @@ detailed router's count. Area is standard-cell area without macros.
      - 1,114 after 8 iterations
      - 
      - 
+   * - top-strip-8
+     - beguine_tpa
+     - 143f6cc
+     - egress buffer macros in the order of their writers, spine chains one macro gap at a time; GDS, ECO, whole sign-off
+     - +41.7 (sign-off)
+     - 0
+     - +5.0 (FF, sign-off)
+     - 0
+     - 0 after 8 iterations
+     - 18,405
+     - 2,673
    * - lane rebuilt in a clean clone
      - tpa_lane
      - 26993b8
@@ -236,3 +247,6 @@ Records
 * `top-strip-7 <top-strip-7.rst>`_: the keep-out on the buffer macros' pin side, which pushes
   the buffer's read-data logic out of the pin gaps and jams detailed routing in the macro row,
   and the 60 global routing rounds its crossing needed.
+* `top-strip-8 <top-strip-8.rst>`_: the crowded pin edge of egress buffer macro 2 traced to the
+  macros' order and the spine's scan order, the order by writer lane that routes the top
+  with no marker, and where the crossing's slew misses come from.
