@@ -6,8 +6,8 @@ concrete cases through it and reported only faults that they could show, and the
 fixed. R1 to R9 are those findings. R10 to R13 are four further cases, settled as rules in
 the Beguine-TPA specification. R14 to R16 come from the review of the port strip change, which
 followed the first routed top (run top-route-1), and R17 to R19 are the faults that run itself
-showed. R20 to R25 come from the routed runs of the design with the strip (top-strip-1 to
-top-strip-8).
+showed. R20 to R26 come from the routed runs of the design with the strip (top-strip-1 to
+top-strip-9).
 
 Bench runs are named by their plusargs.
 
@@ -237,7 +237,11 @@ Bench runs are named by their plusargs.
        one corridor, nor in top-strip-6 with the egress direction over the west lane only. On
        top-strip-3's routed wires a BUFx24 send still leaves 990.8 ps at the worst receiver,
        while a straight 190 um M7 wire with a BUFx16f send stays near 165 ps. The flow keeps
-       top-strip-3's crossing, which routes. Open after three attempts.
+       top-strip-3's crossing, which routes. Open after three attempts. With the macro row
+       cleared (R25) a BUFx16f send and the lanes closed to M2 to M5 routed (top-strip-9) and
+       left 188 receivers over, 139 of them on wires that run on M3 or M5 in the channels, but
+       that layout missed hold at FF in flat timing by 7.8 ps (3.3 ps after a second ECO), so
+       it was not kept.
      - the electrical check of the top's sign-off
    * - R24
      - The crossing's spine rows take all nine full rows under the egress buffer macros, and
@@ -269,3 +273,13 @@ Bench runs are named by their plusargs.
        detailed routing ended with no marker after eight iterations, against two left after
        40 in top-strip-3.
      - detailed routing of the top, and the routing and lvs checks of its sign-off
+   * - R26
+     - The lane abstract has obstructions only where the lane has shapes, so M2 to M5 stay
+       open over its SRAM columns. The top's router takes those openings, and 178 crossing
+       wires of top-strip-8 ran over 50 um on M3 or M5, ``crossing_wire_110`` for 187 um over
+       lane 0's input banks.
+     - medium
+     - Open. Closing M2 to M5 over the lanes to the global router, away from their pin edges,
+       moves those runs into the channels beside the lanes (top-strip-9), and lowering the
+       channels' M3 and M5 capacity did not keep them out there (runs/top-strip-9.rst).
+     - the electrical check of the top's sign-off

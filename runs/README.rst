@@ -174,6 +174,17 @@ detailed router's count. Area is standard-cell area without macros.
      - 0 after 8 iterations
      - 18,405
      - 2,673
+   * - top-strip-9
+     - beguine_tpa
+     - 29e89bd with a BUFx16f send and the lanes closed to M2 to M5 (not kept)
+     - GDS, ECO, sign-off without drc; flat hold at FF missed
+     - +51.6 (estimate)
+     - 0
+     - +5.4 (FF, sign-off); -7.8 flat
+     - 0
+     - 0 after 17 iterations
+     - 18,556
+     - 2,845
    * - lane rebuilt in a clean clone
      - tpa_lane
      - 26993b8
@@ -250,3 +261,6 @@ Records
 * `top-strip-8 <top-strip-8.rst>`_: the crowded pin edge of egress buffer macro 2 traced to the
   macros' order and the spine's scan order, the order by writer lane that routes the top
   with no marker, and where the crossing's slew misses come from.
+* `top-strip-9 <top-strip-9.rst>`_: where the crossing's slew misses come from, a BUFx16f send
+  and the lanes closed to M2 to M5 (188 pins over), the channel trials at global route, and
+  the flat hold miss at FF that kept the layout out.
