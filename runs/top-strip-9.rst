@@ -100,7 +100,9 @@ paths at +5.0 ps flat.
 That ECO also showed a fault in the stage: it found an endpoint again by its escaped name,
 which fails for a macro's bus pin (``STA-0363 pin 'u_egress/g_macro\[2\].u_regfile/u_macro/
 wdata_in\[2\]' not found``) and stops the stage. Top-strip-8's ECO had no macro pin under its
-margin, so it did not meet it. The trial kept the endpoint as its pin object instead.
+margin, so it did not meet it. The stage now keeps the endpoint as its pin object (commit
+that follows this record). Run again on top-strip-8's routes, it swaps the same cells and
+writes the same database, byte for byte.
 
 Channel trials at global route
 ------------------------------

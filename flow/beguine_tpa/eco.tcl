@@ -115,15 +115,15 @@ proc hold_ends {margin} {
     -endpoint_path_count 1]
 }
 
-# Each path is read before any swap, since a netlist edit leaves the found paths stale. A
-# slower register also loads its clock leaf a little differently, which can move a
+# Each path is read before any swap, since a netlist edit leaves the found paths stale. The
+# endpoint is kept as its pin, since a macro's bus pin cannot be found again by an escaped
+# name. A slower register also loads its clock leaf a little differently, which can move a
 # neighbour's hold, so the search is repeated a few times.
 set swaps 0
 for {set round 1} {$round <= 4} {incr round} {
   set plan {}
   foreach end [hold_ends $margin] {
-    set endpoint [get_full_name [[$end vertex] pin]]
-    lappend plan [string map {[ \\[ ] \\]} $endpoint] [lmap inst [data_cells [$end path]] {$inst getName}]
+    lappend plan [[$end vertex] pin] [lmap inst [data_cells [$end path]] {$inst getName}]
   }
   utl::info FLW 941 "Round $round: [expr {[llength $plan] / 2}] endpoints under the hold margin of $margin ps"
   set round_swaps 0
@@ -135,19 +135,19 @@ for {set round 1} {$round <= 4} {incr round} {
           || [$db findMaster $twin] eq "NULL" || [dict exists $slew_swapped $name]} {
         continue
       }
-      set hold_before [get_property [get_pins $endpoint] slack_min]
+      set hold_before [get_property $endpoint slack_min]
       if {$hold_before >= $margin} {
         break
       }
       replace_cell $name $twin
-      set hold_after [get_property [get_pins $endpoint] slack_min]
+      set hold_after [get_property $endpoint slack_min]
       set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
       if {$hold_after <= $hold_before || $setup_after < $setup_floor} {
         replace_cell $name $master
         continue
       }
       incr round_swaps
-      utl::info FLW 942 "$name $master to $twin: hold at $endpoint\
+      utl::info FLW 942 "$name $master to $twin: hold at [get_full_name $endpoint]\
         [format %.2f $hold_before] to [format %.2f $hold_after] ps"
     }
   }
