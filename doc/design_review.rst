@@ -7,7 +7,7 @@ fixed. R1 to R9 are those findings. R10 to R13 are four further cases, settled a
 the Beguine-TPA specification. R14 to R16 come from the review of the port strip change, which
 followed the first routed top (run top-route-1), and R17 to R19 are the faults that run itself
 showed. R20 to R26 come from the routed runs of the design with the strip (top-strip-1 to
-top-strip-9).
+top-strip-10).
 
 Bench runs are named by their plusargs.
 
@@ -241,7 +241,9 @@ Bench runs are named by their plusargs.
        cleared (R25) a BUFx16f send and the lanes closed to M2 to M5 routed (top-strip-9) and
        left 188 receivers over, 139 of them on wires that run on M3 or M5 in the channels, but
        that layout missed hold at FF in flat timing by 7.8 ps (3.3 ps after a second ECO), so
-       it was not kept.
+       it was not kept. With each crossing pair also moved onto one column (top-strip-10), 80
+       were left over, but the pairs' spine cells crowded the macro row into two routing
+       markers.
      - the electrical check of the top's sign-off
    * - R24
      - The crossing's spine rows take all nine full rows under the egress buffer macros, and

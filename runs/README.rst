@@ -185,6 +185,17 @@ detailed router's count. Area is standard-cell area without macros.
      - 0 after 17 iterations
      - 18,556
      - 2,845
+   * - top-strip-10
+     - beguine_tpa
+     - 29e89bd with top-strip-9's changes and each crossing pair on one column (not kept)
+     - GDS, ECO; sign-off of parasitics, electrical, slack and routing only
+     - +32.7 (estimate)
+     - 0
+     - -1.2 (FF, sign-off)
+     - 0
+     - 2 after 40 iterations
+     - 
+     - 
    * - lane rebuilt in a clean clone
      - tpa_lane
      - 26993b8
@@ -264,3 +275,5 @@ Records
 * `top-strip-9 <top-strip-9.rst>`_: where the crossing's slew misses come from, a BUFx16f send
   and the lanes closed to M2 to M5 (188 pins over), the channel trials at global route, and
   the flat hold miss at FF that kept the layout out.
+* `top-strip-10 <top-strip-10.rst>`_: each crossing pair moved onto one column over a south
+  lane, which takes the slew misses to 80 but crowds the macro row into two routing markers.
