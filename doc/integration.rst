@@ -205,9 +205,9 @@ the clock port to every register and macro clock pin of the flat array, lanes in
 skew is taken over the same pins. Of the 600 ps, 259 ps are the top's part, from ``clk`` to the
 lanes' clock pins.
 
-The measured figures are from run top-strip-3, on the flat routed array at SS in functional
-mode (``make check-flat-clock``). That layout is not signed off (its crossing's slew and two
-hold paths miss), but every clock figure is within its limit.
+The measured figures are from release 1.0 (run release-1.0), on the flat routed array at SS
+in functional mode (``make check-flat-clock``). That layout is not signed off (its crossing's
+slew misses), but every clock figure is within its limit.
 
 .. list-table:: Measured clock figures
    :header-rows: 1
@@ -217,25 +217,25 @@ hold paths miss), but every clock figure is within its limit.
      - Measured at SS (ps)
    * - ``core_clk`` insertion, min
      - 
-     - 423.6
+     - 398.0
    * - ``core_clk`` insertion, max
      - 600
-     - 505.2
+     - 492.4
    * - ``core_clk`` skew
      - 100
-     - 81.6
+     - 94.4
    * - ``axi_clk`` insertion, min
      - 
-     - 512.6
+     - 513.4
    * - ``axi_clk`` insertion, max
      - 700
-     - 528.3
+     - 528.6
    * - ``axi_clk`` skew
      - 100
-     - 15.8
+     - 15.3
    * - lane clock pin arrival from ``clk`` (top part)
      - 259
-     - 231.3 to 235.3
+     - 231.3 to 235.4
 
 Resets
 ------
@@ -277,8 +277,8 @@ The array is timed and characterized at the three ASAP7 corners below.
      - timing sign-off (setup and hold)
 
 The power virus is the testbench's workload run, with random residues in all lanes and both
-streams saturated. In run top-strip-3 the sign-off's power check gave 279.4 mW on it at TT,
-of which 226.5 mW are the four lanes at 56.6 mW each from their own run. The IR runs count
+streams saturated. In release 1.0 the sign-off's power check gave 278.9 mW on it at TT, of
+which 226.5 mW are the four lanes at 56.6 mW each from their own run. The IR runs count
 every ``fakeram_256x64`` at 1.2 mW and every ``fakeregfile_64x64`` at 0.5 mW, 36.6 mW for the
 34 macros, and the logic at the workload's activity. The array's own drop, from the bumps down
 to the rails, must stay within 3% of the supply on each rail at 1.25 times the power-virus
@@ -299,9 +299,9 @@ mesh (2 um straps, a VDD and a VSS strap every 6 um), so a pad anywhere on the a
 straps of its net.
 
 The top's drop is analysed at these nominal bump positions and again with the whole grid moved
-by half a pitch (25 um) in x and y. In run top-strip-3 the top's static drop is 1.48% on VDD
-and 1.22% on VSS at the nominal bump positions, and 1.18% on VDD and 1.21% on VSS with the
-grid moved, against the top's share of 1.8% at the simulated power.
+by half a pitch (25 um) in x and y. In release 1.0 the top's static drop is 1.48% on VDD and
+1.21% on VSS at the nominal bump positions, and 1.17% on VDD and 1.21% on VSS with the grid
+moved (``make ir-shift``), against the top's share of 1.8% at the simulated power.
 
 Test
 ----
@@ -383,8 +383,7 @@ joined, so chain ``8*l + c`` is chain c of lane l.
      - 5 to 7, from west to east along the strip
      - ``clk``
 
-The lane chains are from run lane-route-2 and are the same in every lane. The top's chains are
-from run top-strip-2.
+The chain lengths are those of release 1.0, and the lane chains are the same in every lane.
 
 .. list-table:: Chain lengths
    :header-rows: 1

@@ -196,6 +196,17 @@ detailed router's count. Area is standard-cell area without macros.
      - 2 after 40 iterations
      - 
      - 
+   * - release-1.0
+     - both levels
+     - af9ec35, clean clone
+     - ``make signoff``: both levels to GDS, whole sign-off (lane SIGNOFF PASS, top open on electrical and record), our own checks, hand-off; databases identical to lane-route-2 and top-strip-8
+     - +41.7 (top, sign-off)
+     - 0
+     - +5.0 (FF, sign-off)
+     - 0
+     - 0 after 8 iterations
+     - 18,405
+     - 2,673
    * - lane rebuilt in a clean clone
      - tpa_lane
      - 26993b8
@@ -277,3 +288,5 @@ Records
   the flat hold miss at FF that kept the layout out.
 * `top-strip-10 <top-strip-10.rst>`_: each crossing pair moved onto one column over a south
   lane, which takes the slew misses to 80 but crowds the macro row into two routing markers.
+* `release-1.0 <release-1.0.rst>`_: release 1.0 from a clean clone, its durations and
+  verdicts, and the check that it reproduces lane-route-2 and top-strip-8 bit for bit.
