@@ -164,8 +164,10 @@ yet been removed; here they pass. Our own checks give the same figures:
      - 12 runs, among them MBIST of all 34 macros from three random starts and from all ones
    * - four-state run
      - 14 checks
-   * - static IR drop at 1.25 times the power-virus power
-     - top 1.478% VDD, 1.211% VSS; lane 0.306% VDD, 0.302% VSS
+   * - static IR drop at the power-virus power
+     - top 1.478% VDD, 1.211% VSS (share 1.8%); lane 0.306% VDD, 0.302% VSS (share 0.6%)
+   * - both levels' drops added, at 1.25 times that power
+     - 2.23% VDD, 1.89% VSS (at most 3%)
 
 The IR maps of this run are runs/beguine_tpa_ir_4.png, byte-identical to the map of
 top-strip-8 committed under that name, and runs/tpa_lane_ir_3.png. The lane's map differs from
