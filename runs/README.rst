@@ -196,6 +196,17 @@ detailed router's count. Area is standard-cell area without macros.
      - 2 after 40 iterations
      - 
      - 
+   * - top-strip-11
+     - beguine_tpa
+     - af9ec35 with top-strip-10's changes, columns mapped in proportion, the lanes' edges blocked on M3 and M5, crossing cells held, lane outputs derated at hold (not kept)
+     - detailed route stopped: variant f at 454 markers after 6 iterations, variant g at 65 markers after 10 iterations
+     - +20.5 and +46.2 (estimate)
+     - 0
+     - +5.0 (estimate)
+     - 0
+     - not converged
+     - 
+     - 
    * - release-1.0
      - both levels
      - af9ec35, clean clone
@@ -288,5 +299,8 @@ Records
   the flat hold miss at FF that kept the layout out.
 * `top-strip-10 <top-strip-10.rst>`_: each crossing pair moved onto one column over a south
   lane, which takes the slew misses to 80 but crowds the macro row into two routing markers.
+* `top-strip-11 <top-strip-11.rst>`_: crossing columns kept off the lanes' edges by blocking
+  M3 and M5 there, which clears the long M3 and M5 runs at global route, and the two placements
+  of the pairs' spine cells, neither of which converges in detailed routing.
 * `release-1.0 <release-1.0.rst>`_: release 1.0 from a clean clone, its durations and
   verdicts, and the check that it reproduces lane-route-2 and top-strip-8 bit for bit.
