@@ -53,8 +53,8 @@ output_ns = [0.0, 0.8]
 figure = "bench_slice_cycles"
 max = 256
 
-# Outline at RTL freeze: two lane columns with a 12 um channel and the east clock channel;
-# two lane rows with the spine between them and a channel of at most 12 um along the south edge
+# Outline of the wide lanes: two lane widths, the 12 um channel and the 8 um clock channel
+# across; two lane heights, a 36 um spine and an 8 um port strip up; core margins on each side
 [[goal]]
 figure = "die_area_um2"
-max = 78610
+max = 82300

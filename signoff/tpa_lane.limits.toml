@@ -24,7 +24,7 @@ modes = ["func", "mbist", "capture"]
 period_ns = 1.0
 uncertainty_ns = [0.010, 0.030]
 
-# Outline at RTL freeze: cells at 53% of the core outside the seven banks, 1:2
+# Outline at RTL freeze: cells at 53% of the core outside the seven banks, a 2:1 rectangle
 [[goal]]
 figure = "die_area_um2"
 max = 15241
