@@ -146,49 +146,12 @@ foreach bterm [$block getBTerms] {
 }
 check "nothing above M6" [expr {[llength $high] == 0}] "[llength $high] shapes [lrange [lsort -unique $high] 0 3]"
 
-# pins
-set off_edge {}
-set wrong_layer {}
-set ingress_east 0
-set egress_west [$die xMax]
-foreach bterm [$block getBTerms] {
-  set sig [[$bterm getNet] getSigType]
-  foreach bpin [$bterm getBPins] {
-    foreach pbox [$bpin getBoxes] {
-      set layer [[$pbox getTechLayer] getName]
-      if {$sig in {POWER GROUND}} {
-        if {$layer ne "M6"} {
-          lappend wrong_layer [$bterm getName]/$layer
-        }
-        continue
-      }
-      if {[$pbox yMax] != [$die yMax]} {
-        lappend off_edge [$bterm getName]
-      }
-      if {$layer ne "M5"} {
-        lappend wrong_layer [$bterm getName]/$layer
-      }
-      if {[string match ing_* [$bterm getName]]} {
-        set ingress_east [expr {max($ingress_east, [$pbox xMax])}]
-      }
-      if {[string match egr_* [$bterm getName]]} {
-        set egress_west [expr {min($egress_west, [$pbox xMin])}]
-      }
-    }
-  }
-}
-check "signal pins on the north edge" [expr {[llength $off_edge] == 0}] \
-  "[llength $off_edge] elsewhere [lrange $off_edge 0 3]"
-check "pins on M5, supply pins on M6" [expr {[llength $wrong_layer] == 0}] \
-  "[llength $wrong_layer] on other layers [lrange $wrong_layer 0 3]"
-check "ingress west of egress" [expr {$ingress_east < $egress_west}] \
-  [format "ingress ends at %.2f um, egress starts at %.2f um" \
-    [expr {double($ingress_east) / $dbu}] [expr {double($egress_west) / $dbu}]]
-
 # macros
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set channel [expr {round($::env(LANE_PIN_CHANNEL) * $dbu)}]
 set keepout [expr {round($::env(LANE_PIN_KEEPOUT) * $dbu)}]
+set tolerance [expr {round(0.1 * $dbu)}]
 set soft {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
@@ -209,8 +172,31 @@ foreach inst [$block getInsts] {
   }
 }
 
-set west_column {a0 g_input[0].u_bank b0 g_input[2].u_bank a1 g_input[1].u_bank b1 g_input[3].u_bank}
-set east_column {d0 g_output[0].u_bank d1 g_output[1].u_bank d2 g_output[2].u_bank}
+proc covered {strip blockages} {
+  foreach blockage $blockages {
+    if {[lindex $blockage 0] <= [lindex $strip 0] && [lindex $blockage 1] <= [lindex $strip 1] &&
+        [lindex $blockage 2] >= [lindex $strip 2] && [lindex $blockage 3] >= [lindex $strip 3]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc um {value} {
+  global dbu
+  return [format %.3f [expr {double($value) / $dbu}]]
+}
+
+# west to east: role, hierarchy, orientation, side of the pin edge
+set row_order {
+  a0 g_input[0].u_bank MY east
+  a1 g_input[1].u_bank R0 west
+  b0 g_input[2].u_bank MY east
+  b1 g_input[3].u_bank R0 west
+  d0 g_output[0].u_bank MY east
+  d1 g_output[1].u_bank R0 west
+  d2 g_output[2].u_bank MY east
+}
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -219,79 +205,187 @@ foreach inst [$block getInsts] {
 }
 check "bank macros" [expr {[llength $macros] == 7}] "[llength $macros] fakeram_256x64"
 
-foreach {column side orient roles} [list west east MY $west_column east west R0 $east_column] {
-  set previous_bottom ""
-  foreach {role path} $roles {
-    set inst ""
-    foreach macro $macros {
-      if {[string first "$path/" [string map {\\ {}} [$macro getName]]] == 0} {
-        set inst $macro
+set placed {}
+foreach {role path orient side} $row_order {
+  set inst ""
+  foreach macro $macros {
+    if {[string first "$path/" [string map {\\ {}} [$macro getName]]] == 0} {
+      set inst $macro
+    }
+  }
+  if {$inst eq ""} {
+    check "bank $role" 0 "no macro under $path"
+    continue
+  }
+  set box [$inst getBBox]
+  set xmin [$box xMin]
+  set ymin [$box yMin]
+  set xmax [$box xMax]
+  set ymax [$box yMax]
+
+  # pin edge from the placed pins
+  set left 0
+  set right 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      set pin [$iterm getBBox]
+      if {[$pin xMin] - $xmin < $xmax - [$pin xMax]} {
+        incr left
+      } else {
+        incr right
       }
     }
-    if {$inst eq ""} {
-      check "bank $role" 0 "no macro under $path"
-      continue
-    }
-    set box [$inst getBBox]
-    set xmin [$box xMin]
-    set ymin [$box yMin]
-    set xmax [$box xMax]
-    set ymax [$box yMax]
+  }
+  set faces [expr {$left > 0 && $right == 0 ? "west" : ($right > 0 && $left == 0 ? "east" : "both")}]
+  # place_macro puts the pins on the M4 tracks, which may lift a bank by a few nanometres
+  set flush [expr {$ymin - [$core yMin]}]
+  check "bank $role placement" \
+    [expr {[$inst getOrient] eq $orient && $faces eq $side && $flush >= 0 && $flush < $tolerance &&
+           [$inst isFixed]}] \
+    "[$inst getOrient], pins face $faces, [um $flush] um above the south core edge, x [um $xmin] to [um $xmax]"
+  lappend placed [dict create role $role side $faces xmin $xmin ymin $ymin xmax $xmax ymax $ymax]
 
-    # pin edge from the placed pins
-    set left 0
-    set right 0
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
-        set pin [$iterm getBBox]
-        if {[$pin xMin] - $xmin < $xmax - [$pin xMax]} {
-          incr left
-        } else {
-          incr right
-        }
-      }
-    }
-    set faces [expr {$left > 0 && $right == 0 ? "west" : ($right > 0 && $left == 0 ? "east" : "both")}]
-    set flush [expr {$column eq "west" ? $xmin - [$core xMin] : [$core xMax] - $xmax}]
-    # banks in a column stand two rows apart, plus the pin-track snap, which clears the M4
-    # spacing at their edges
-    set gap [expr {$previous_bottom eq "" ? 0 : $previous_bottom - $ymax}]
-    set stacked [expr {$gap >= 0 && $gap <= 0.6 * $dbu}]
-    set previous_bottom $ymin
-    check "bank $role placement" \
-      [expr {[$inst getOrient] eq $orient && $faces eq $side && $flush >= 0 &&
-             $flush < 0.1 * $dbu && $stacked && [$inst isFixed]}] \
-      "[$inst getOrient], pins face $faces, [expr {double($flush) / $dbu}] um from the $column core edge, [expr {double($gap) / $dbu}] um from the next bank"
+  # no rows or cells in the halo
+  set grown [list [expr {$xmin - $halo_x + 1}] [expr {$ymin - $halo_y + 1}] \
+    [expr {$xmax + $halo_x - 1}] [expr {$ymax + $halo_y - 1}]]
+  set intruders 0
+  foreach row $rows {
+    incr intruders [overlaps $row $grown]
+  }
+  foreach cell $cells {
+    incr intruders [overlaps $cell $grown]
+  }
+  check "bank $role halo" [expr {$intruders == 0}] "$intruders rows or cells within the halo"
+}
 
-    # no rows or cells in the halo
-    set grown [list [expr {$xmin - $halo_x + 1}] [expr {$ymin - $halo_y + 1}] \
-      [expr {$xmax + $halo_x - 1}] [expr {$ymax + $halo_y - 1}]]
-    set intruders 0
-    foreach row $rows {
-      incr intruders [overlaps $row $grown]
-    }
-    foreach cell $cells {
-      incr intruders [overlaps $cell $grown]
-    }
-    check "bank $role halo" [expr {$intruders == 0}] "$intruders rows or cells within the halo"
-
-    # soft keep-out in front of the pins
-    if {$side eq "east"} {
-      set strip [list [expr {$xmax + $halo_x}] $ymin [expr {$xmax + $halo_x + $keepout}] $ymax]
+# Neighbours facing each other share a pin channel of LANE_PIN_CHANNEL, to within the
+# tolerance, with a soft keep-out between the halos. Backs stand exactly two halos apart, so
+# that no row is cut between them. The last bank faces open rows behind a LANE_PIN_KEEPOUT strip.
+set sorted [lsort -integer -index 0 [lmap bank $placed {list [dict get $bank xmin] $bank}]]
+set roles [lmap entry $sorted {dict get [lindex $entry 1] role}]
+set expected [lmap {role path orient side} $row_order {set role}]
+check "bank order" [expr {$roles eq $expected}] "west to east: $roles"
+for {set i 0} {$i < [llength $sorted]} {incr i} {
+  set bank [lindex $sorted $i 1]
+  set role [dict get $bank role]
+  if {$i + 1 < [llength $sorted]} {
+    set next [lindex $sorted [expr {$i + 1}] 1]
+    set gap [expr {[dict get $next xmin] - [dict get $bank xmax]}]
+    set pair "$role and [dict get $next role]"
+    if {[dict get $bank side] eq "east" && [dict get $next side] eq "west"} {
+      check "channel $pair" [expr {abs($gap - $channel) <= $tolerance}] \
+        "[um $gap] um between the pin edges (target [um $channel] +/- [um $tolerance])"
+      set strip [list [expr {[dict get $bank xmax] + $halo_x}] [dict get $bank ymin] \
+        [expr {[dict get $next xmin] - $halo_x}] [expr {min([dict get $bank ymax], [dict get $next ymax])}]]
+      check "channel $pair keep-out" [covered $strip $soft] \
+        "soft keep-out from x [um [lindex $strip 0]] to [um [lindex $strip 2]]"
+    } elseif {[dict get $bank side] eq "west" && [dict get $next side] eq "east"} {
+      check "backs of $pair" [expr {abs($gap - 2 * $halo_x) <= $tolerance}] \
+        "[um $gap] um apart (target [um [expr {2 * $halo_x}]] +/- [um $tolerance])"
     } else {
-      set strip [list [expr {$xmin - $halo_x - $keepout}] $ymin [expr {$xmin - $halo_x}] $ymax]
+      check "neighbours $pair" 0 "a pin edge faces the back of the next bank"
     }
-    set covered 0
-    foreach blockage $soft {
-      if {[lindex $blockage 0] <= [lindex $strip 0] && [lindex $blockage 1] <= [lindex $strip 1] &&
-          [lindex $blockage 2] >= [lindex $strip 2] && [lindex $blockage 3] >= [lindex $strip 3]} {
-        set covered 1
-      }
-    }
-    check "bank $role pin keep-out" $covered \
-      [format "%.2f um soft keep-out in front of the pins" [expr {double($keepout) / $dbu}]]
+  } elseif {[dict get $bank side] eq "east"} {
+    set strip [list [expr {[dict get $bank xmax] + $halo_x}] [dict get $bank ymin] \
+      [expr {[dict get $bank xmax] + $halo_x + $keepout}] [dict get $bank ymax]]
+    check "bank $role pin keep-out" [covered $strip $soft] \
+      "[um $keepout] um soft keep-out in front of the pins, open rows beyond"
+  } else {
+    check "bank $role pin edge" 0 "the easternmost bank faces west, towards the row"
   }
 }
+set d1_east ""
+foreach bank $placed {
+  if {[dict get $bank role] eq "d1"} {
+    set d1_east [dict get $bank xmax]
+  }
+}
+
+# pins
+set off_edge {}
+set wrong_layer {}
+set ingress_east 0
+set egress_west [$die xMax]
+set signal_east [$die xMin]
+set clock_x ""
+foreach bterm [$block getBTerms] {
+  set sig [[$bterm getNet] getSigType]
+  foreach bpin [$bterm getBPins] {
+    foreach pbox [$bpin getBoxes] {
+      set layer [[$pbox getTechLayer] getName]
+      if {$sig in {POWER GROUND}} {
+        if {$layer ne "M6"} {
+          lappend wrong_layer [$bterm getName]/$layer
+        }
+        continue
+      }
+      if {[$pbox yMax] != [$die yMax]} {
+        lappend off_edge [$bterm getName]
+      }
+      if {$layer ne "M5"} {
+        lappend wrong_layer [$bterm getName]/$layer
+      }
+      set signal_east [expr {max($signal_east, [$pbox xMax])}]
+      if {[$bterm getName] eq "clk"} {
+        set clock_x [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
+      }
+      if {[string match ing_* [$bterm getName]]} {
+        set ingress_east [expr {max($ingress_east, [$pbox xMax])}]
+      }
+      if {[string match egr_* [$bterm getName]]} {
+        set egress_west [expr {min($egress_west, [$pbox xMin])}]
+      }
+    }
+  }
+}
+check "signal pins on the north edge" [expr {[llength $off_edge] == 0}] \
+  "[llength $off_edge] elsewhere [lrange $off_edge 0 3]"
+check "pins on M5, supply pins on M6" [expr {[llength $wrong_layer] == 0}] \
+  "[llength $wrong_layer] on other layers [lrange $wrong_layer 0 3]"
+check "ingress west of egress" [expr {$ingress_east < $egress_west}] \
+  "ingress ends at [um $ingress_east] um, egress starts at [um $egress_west] um"
+check "no pin east of bank d1" [expr {$d1_east ne "" && $signal_east <= $d1_east}] \
+  "last pin ends at [um $signal_east] um, d1 at [um $d1_east] um"
+
+# clock at the middle
+# The supply straps on M5 may cover the middle of the edge, so the clock must lie within one
+# track of the nearest M5 track that the straps, with the pins' 48 nm clearance, leave free.
+set m5 [$tech findLayer M5]
+set clearance [expr {round(0.048 * $dbu)}]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $m5} {
+        lappend straps [list [expr {[$sbox xMin] - $clearance}] [expr {[$sbox xMax] + $clearance}]]
+      }
+    }
+  }
+}
+set tracks [[$block findTrackGrid $m5] getGridX]
+set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+set nearest ""
+foreach x $tracks {
+  if {abs($x - $middle) > 5 * $dbu} {
+    continue
+  }
+  set blocked 0
+  foreach strap $straps {
+    if {$x >= [lindex $strap 0] && $x <= [lindex $strap 1]} {
+      set blocked 1
+    }
+  }
+  if {!$blocked && ($nearest eq "" || abs($x - $middle) < $nearest)} {
+    set nearest [expr {abs($x - $middle)}]
+  }
+}
+set offset [expr {$clock_x eq "" ? "" : abs($clock_x - $middle)}]
+check "clock at the middle" [expr {$offset ne "" && $nearest ne "" && $offset <= $nearest + $pitch}] \
+  "clk [um $offset] um from the middle, nearest free track [um $nearest] um, track pitch [um $pitch] um"
 
 # scan flops
 set exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]

@@ -9,3 +9,8 @@ if {[info exists ::env(SDC_FILE)]} {
     set constraints [file dirname $::env(SDC_FILE)]
 }
 source [file join $constraints common.sdc]
+
+# Input port hold margin
+# The lane's input paths move most between global and detailed routing, so the flow times
+# them 15 ps early, on top of the repair margin. Sign-off's mode files keep a minimum of 0.
+set_input_delay {*}[at_mean_arrival core_clk] -min -15 $lane_inputs

@@ -187,8 +187,6 @@ if {[llength $::macro_clock_pins] > 0} {
   set registers [post_cts_registers $corner]
   set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
   set target [expr {$mean - $::env(BANK_CLOCK_LEAD)}]
-  set core [$block getCoreArea]
-  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 
   # Feeds are the free tree's nets, each with the arrival at its driver and the driver's place.
   set root [$block findNet [lindex $::macro_clock_pins 0 2]]
@@ -207,25 +205,35 @@ if {[llength $::macro_clock_pins] > 0} {
     lappend feeds [list $net [post_cts_arrival $pin $corner] {*}[[$iterm getInst] getLocation]]
   }
 
-  # A chain's buffers stand 4 um into the core from the pin, clear of the halo and the hold
-  # buffers' keep-out in front of the pin edge.
+  # A chain's buffers stand 4 um out from the pin, on the side of the macro's pin edge, clear
+  # of the halo and the hold buffers' keep-out in front of it.
   set banks {}
   foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set x [expr {$x + ($x < $middle ? 1 : -1) * round(4.0 * $dbu)}]
+    set macro_box [$inst getBBox]
+    set outward [expr {2 * $x < [$macro_box xMin] + [$macro_box xMax] ? -1 : 1}]
+    set x [expr {$x + $outward * round(4.0 * $dbu)}]
+    set nearest 1e9
+    foreach feed $feeds {
+      lassign $feed - - feed_x feed_y
+      set nearest [expr {min($nearest, (abs($feed_x - $x) + abs($feed_y - $y)) / double($dbu))}]
+    }
     lappend banks [dict create pin "$inst_name/$pin_name" iterm $iterm x $x y $y choice {} \
-      cells {} tried {} feed_arrival {}]
+      cells {} tried {} feed_arrival {} reach [expr {max(30.0, $nearest + 15.0)}]]
   }
 
   # A chain's delay is estimated as a delay a buffer, fitted to every chain measured so far,
   # plus an offset for the feed wire, measured for the feeds that a bank has tried and averaged
-  # for the others. Feeds within 30 um keep that offset meaningful. Each round moves every bank
-  # that is more than 5 ps off the target to the untried feed and length that the estimate
-  # puts nearest, and measures again. Each bank ends on the best chain that it tried.
+  # for the others. Feeds within 30 um keep that offset meaningful. A bank with no feed that
+  # near, as at the south edge of the wide lane, looks 15 um past its nearest one. Each round
+  # moves every bank that is more than 5 ps off the target to the untried feed and length that
+  # the estimate puts nearest, and measures again. Each bank ends on the best chain that it
+  # tried.
   set samples {}
   set per_buffer 20.0
   set intercept 5.0
@@ -251,7 +259,7 @@ if {[llength $::macro_clock_pins] > 0} {
         lassign $feed net arrival feed_x feed_y
         set distance [expr {(abs($feed_x - [dict get $bank x]) \
           + abs($feed_y - [dict get $bank y])) / double($dbu)}]
-        if {$distance > 30} {
+        if {$distance > [dict get $bank reach]} {
           continue
         }
         set offset [expr {[dict exists $offsets $net] ? [dict get $offsets $net] : $mean_offset}]

@@ -1,48 +1,29 @@
 # Abstract LEF of the routed lane; its supply pins are the M6 straps
 
-read_db $::env(RESULTS_DIR)/6_final.odb
+# An early abstract for the top can come from a placed trial (ABSTRACT_DB).
+if {[info exists ::env(ABSTRACT_DB)]} {
+  read_db $::env(ABSTRACT_DB)
+} else {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+}
 
 set lef $::env(VIEW_DIR)/tpa_lane.lef
-set exact $::env(OBJECTS_DIR)/tpa_lane_exact.lef
 write_abstract_lef -bloat_occupied_layers $lef
-write_abstract_lef $exact
 
-# Returns the lines of one layer's entry in a LEF's OBS section.
-proc obstruction_lines {path layer} {
-  set file [open $path]
-  set lines [split [read $file] "\n"]
-  close $file
-  set found {}
-  set inside 0
-  set current ""
-  foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set inside 1
-    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
-      set inside 0
-    } elseif {$inside && ![regexp {^\s*LAYER\s+(\S+)} $line -> current] && $current eq $layer} {
-      lappend found $line
-    }
-  }
-  return $found
-}
-
-# M6 obstruction
-# The bloated abstract gives every layer one rectangle over the whole core, which is right up
-# to M5. The lane's M6 is nearly all supply straps, with about 170 um of signal wire, and a
-# solid M6 keeps the top's global router off M6 and M7 over all four lanes. M6 therefore lists
-# the lane's own signal shapes, merged per layer, from the abstract written without bloating.
-set m6_lines [obstruction_lines $exact M6]
-if {[llength $m6_lines] == 0} {
-  utl::error FLW 771 "no M6 obstruction in $exact"
-}
+# obstructions
+# The lane owns M1 to M6 over its whole area. The bloated abstract covers only the core, which
+# left the top's router a 1.08 um margin on M3 and M5 along every lane edge, so M1 to M5 are
+# given the whole die here. M6 is the whole die less the supply strap pairs below.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_box [list [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+  [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 
 # supply strap pairs
 # The supply straps are pins already. Listed again as obstruction, they make the top's global
 # router halve M7 over every gcell they touch, so each VSS and VDD strap pair, with the gap
-# between its two straps, is cut out of the M6 shapes.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+# between its two straps, is cut out of the M6 shape.
 set straps {}
 foreach net {VDD VSS} {
   foreach bterm [[$block findNet $net] getBTerms] {
@@ -99,25 +80,21 @@ proc subtract {a b} {
 }
 
 set m6_shapes {}
-foreach line $m6_lines {
-  if {![regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> left bottom right top]} {
-    utl::error FLW 775 "unexpected M6 obstruction line: $line"
-  }
-  set parts [list [list $left $bottom $right $top]]
-  foreach band $bands {
-    set kept {}
-    foreach part $parts {
-      lappend kept {*}[subtract $part $band]
-    }
-    set parts $kept
-  }
+set parts [list $die_box]
+foreach band $bands {
+  set kept {}
   foreach part $parts {
-    lassign $part left bottom right top
-    if {$right - $left > 0.0005 && $top - $bottom > 0.0005} {
-      lappend m6_shapes [format "     RECT  %.3f %.3f %.3f %.3f ;" $left $bottom $right $top]
-    }
+    lappend kept {*}[subtract $part $band]
+  }
+  set parts $kept
+}
+foreach part $parts {
+  lassign $part left bottom right top
+  if {$right - $left > 0.0005 && $top - $bottom > 0.0005} {
+    lappend m6_shapes [format "     RECT  %.3f %.3f %.3f %.3f ;" $left $bottom $right $top]
   }
 }
+set whole [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$die_box]
 
 set file [open $lef]
 set lines [split [read $file] "\n"]
@@ -126,7 +103,7 @@ close $file
 set merged {}
 set inside 0
 set current ""
-set replaced 0
+set replaced {}
 foreach line $lines {
   if {[regexp {^\s*OBS\s*$} $line]} {
     set inside 1
@@ -137,19 +114,22 @@ foreach line $lines {
     lappend merged $line
     if {$current eq "M6"} {
       lappend merged {*}$m6_shapes
-      incr replaced
+      lappend replaced $current
+    } elseif {$current in {M1 M2 M3 M4 M5}} {
+      lappend merged $whole
+      lappend replaced $current
     }
     continue
   }
-  if {!($inside && $current eq "M6")} {
+  if {!($inside && $current in {M1 M2 M3 M4 M5 M6})} {
     lappend merged $line
   }
 }
-if {$replaced != 1} {
-  utl::error FLW 772 "expected one M6 obstruction in $lef, found $replaced"
+if {[lsort $replaced] ne {M1 M2 M3 M4 M5 M6}} {
+  utl::error FLW 772 "expected one obstruction on each of M1 to M6 in $lef, found [lsort $replaced]"
 }
 
 set file [open $lef w]
 puts -nonewline $file [join $merged "\n"]
 close $file
-utl::info FLW 773 "M6 obstruction of $lef: [llength $m6_shapes] shapes"
+utl::info FLW 773 "obstruction of $lef: M1 to M5 over the whole die, M6 in [llength $m6_shapes] shapes"

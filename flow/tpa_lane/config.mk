@@ -24,11 +24,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 include $(COMMON_FLOW_DIR)/synth.mk
 
 # Floorplan
-# The four input banks stacked on the west edge take 168 um of height. The width follows from
-# the cell area after the scan swap, so that cells fill about 53% of the core outside the
-# macros: 5,173 um2 of cells in 82.5 x 177.8 um of core less 4,916 um2 of banks.
-export DIE_AREA = 0 0 84.672 180
-export CORE_AREA = 1.08 1.08 83.592 178.92
+# A 2:1 outline lying east-west, so that the top's stream crossing over a south lane is only
+# the lane's height. The seven banks stand in one row on the south core edge, 42 um high, and
+# the logic takes the 40 um band above them and the east end of the row. Width and height are
+# whole sites and rows: 3,334 sites across the die and 305 rows of core, with 1.08 um margins,
+# 15,215 um2.
+export DIE_AREA = 0 0 180.036 84.51
+export CORE_AREA = 1.08 1.08 178.956 83.43
 export MAX_ROUTING_LAYER = M6
 
 # Scan flops replace the plain ones before the floorplan's timing repair sees them.
@@ -40,6 +42,7 @@ export SCAN_EXCLUDE =
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+export LANE_PIN_CHANNEL = 10
 export LANE_PIN_KEEPOUT = 2.5
 
 # Power grid and pins

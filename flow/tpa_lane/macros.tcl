@@ -1,17 +1,24 @@
-# Bank macros in two columns, with keep-outs in front of their pin edges
+# Bank macros in one row on the south core edge, in pairs facing across shared pin channels
 
-# The fakeram pins all lie on the left edge in R0. Input banks stand on the west edge mirrored
-# (MY) so that their pins face east into the core, output banks on the east edge unmirrored,
-# facing west. Both columns stand flush on the south core edge, which leaves the strip under the
-# ports free for the port registers and keeps every cut row beside a macro wider than 14 um.
-set west_column {b1 g_input[3].u_bank a1 g_input[1].u_bank b0 g_input[2].u_bank a0 g_input[0].u_bank}
-set east_column {d2 g_output[2].u_bank d1 g_output[1].u_bank d0 g_output[0].u_bank}
+# A fakeram's 139 signal pins all lie on its west edge in R0, on M4, and the macro blocks M1 to
+# M4 over its whole area, so no pin edge may face the back of another bank. The banks therefore
+# stand in pairs whose pin edges face each other across a channel: a0 (mirrored, pins east) with
+# a1 (pins west), b0 with b1 and d0 with d1, in data-flow order from the ingress end of the lane
+# in the west. d2 comes last, mirrored, with its pins facing the logic at the east end of the row.
+set row_order {
+  a0 g_input[0].u_bank MY
+  a1 g_input[1].u_bank R0
+  b0 g_input[2].u_bank MY
+  b1 g_input[3].u_bank R0
+  d0 g_output[0].u_bank MY
+  d1 g_output[1].u_bank R0
+  d2 g_output[2].u_bank MY
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
-set core_right [expr {double([$core xMax]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 
 set banks {}
@@ -38,44 +45,56 @@ proc lane_find_bank {banks path} {
   return [lindex $found 0]
 }
 
-set master [[ord::get_db] findMaster fakeram_256x64]
-set width [expr {double([$master getWidth]) / $dbu}]
-
-# columns
-# place_macro puts the pins on the M4 tracks, which may lift a column by a few nanometres.
-# Banks in a column stand two rows apart. rd_out[0] lies 48 nm above a bank's lower edge, and
-# the wire on it breaks the 72 nm wide-metal spacing to an abutting bank's M4 blockage.
-set gap 0.54
-set y $core_bottom
-foreach {role path} $west_column {
-  set inst [lane_find_bank $banks $path]
-  place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
-  $inst setPlacementStatus FIRM
-  utl::info FLW 733 "bank $role is [$inst getName]"
-  set west_top [expr {double([[$inst getBBox] yMax]) / $dbu}]
-  set y [expr {$west_top + $gap}]
-}
-
-set y $core_bottom
-foreach {role path} $east_column {
-  set inst [lane_find_bank $banks $path]
-  place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $width}] $y] \
-    -orientation R0
-  $inst setPlacementStatus FIRM
-  utl::info FLW 733 "bank $role is [$inst getName]"
-  set east_top [expr {double([[$inst getBBox] yMax]) / $dbu}]
-  set y [expr {$east_top + $gap}]
-}
-
-# pin-edge keep-outs
-# Each bank input needs about five hold buffers near its pin. For 74 inputs that is about
-# 32 um2 of BUFx2 along the 42 um edge, or 2.5 um at 30% density. The soft blockages keep
-# ordinary logic out of that strip, so that hold and repair buffers still find room there.
+# row
+# Backs of neighbouring pairs stand two halos apart, so that no row is cut between them.
 set halo $::env(MACRO_ROWS_HALO_X)
+set channel $::env(LANE_PIN_CHANNEL)
+set back_gap [expr {2 * $halo}]
+
+set x $core_left
+set previous ""
+set pin_edges {}
+foreach {role path orient} $row_order {
+  set inst [lane_find_bank $banks $path]
+  if {$previous eq "MY" && $orient eq "R0"} {
+    set x [expr {$x + $channel}]
+  } elseif {$previous ne ""} {
+    set x [expr {$x + $back_gap}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation $orient
+  $inst setPlacementStatus FIRM
+  utl::info FLW 733 "bank $role is [$inst getName], $orient at x [format %.3f $x]"
+
+  set box [$inst getBBox]
+  set left [expr {double([$box xMin]) / $dbu}]
+  set right [expr {double([$box xMax]) / $dbu}]
+  set top [expr {double([$box yMax]) / $dbu}]
+  lappend pin_edges [expr {$orient eq "MY" ? $right : $left}] $orient $top
+  set x $right
+  set previous $orient
+}
+
+# pin keep-outs
+# Each bank input needs a few hold buffers near its pin. A shared channel is kept free of
+# ordinary logic across its whole width between the halos, so that hold and repair buffers
+# find room beside both pin edges. In front of d2, which faces open rows, the keep-out is
+# LANE_PIN_KEEPOUT wide.
 set keepout $::env(LANE_PIN_KEEPOUT)
-
-set x [expr {$core_left + $width + $halo}]
-create_blockage -region [list $x $core_bottom [expr {$x + $keepout}] $west_top] -soft
-
-set x [expr {$core_right - $width - $halo}]
-create_blockage -region [list [expr {$x - $keepout}] $core_bottom $x $east_top] -soft
+foreach {edge orient top} $pin_edges {
+  if {$orient eq "MY"} {
+    set paired [expr {$edge + $channel}]
+    set partner 0
+    foreach {other other_orient other_top} $pin_edges {
+      if {$other_orient eq "R0" && abs($other - $paired) < 0.5} {
+        set partner 1
+      }
+    }
+    if {$partner} {
+      create_blockage -region [list [expr {$edge + $halo}] $core_bottom \
+        [expr {$edge + $channel - $halo}] $top] -soft
+    } else {
+      create_blockage -region [list [expr {$edge + $halo}] $core_bottom \
+        [expr {$edge + $halo + $keepout}] $top] -soft
+    }
+  }
+}

@@ -13,10 +13,8 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
-set center [expr {($core_left + $core_right) / 2}]
 set halo $::env(MACRO_ROWS_HALO_X)
 
-set band_left $core_left
 set edges {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -24,9 +22,6 @@ foreach inst [$block getInsts] {
   }
   set left [expr {double([[$inst getBBox] xMin]) / $dbu}]
   set right [expr {double([[$inst getBBox] xMax]) / $dbu}]
-  if {$right < $center} {
-    set band_left [expr {max($band_left, $right)}]
-  }
   foreach edge [list [expr {$left - $halo}] $left $right [expr {$right + $halo}]] {
     if {$edge > $core_left + 0.1 && $edge < $core_right - 0.1} {
       lappend edges $edge
@@ -67,14 +62,13 @@ add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch \
   -offset $best_offset
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset 0.513
 
-# multiplier band and east side
-# The three multipliers between the bank columns, and the logic above the output banks, draw
-# the most current under the power virus. Both get a second set of M5 straps halfway between
-# the first, from the input banks to the east edge and so across the output banks too. With
-# the second set on the band alone, cells at the east edge above the output banks dropped
-# 0.64% against the lane's 0.6%.
+# second M5 set
+# The multipliers in the band above the banks draw the most current under the power virus,
+# so the core gets a second set of M5 straps halfway between the first. The shared pin
+# channels keep it too: the banks' clock chains stand there, and without it the VSS drop at
+# one of them reached 0.608% against the lane's 0.6% (run lane-wide-1).
 set half_offset [expr {$best_offset + $step}]
-set first [expr {int(ceil(($band_left - $core_left - $half_offset + 0.06) / $pitch))}]
+set first [expr {int(ceil((0.06 - $half_offset) / $pitch))}]
 set last [expr {int(floor(($core_right - $core_left - $half_offset - 0.252) / $pitch))}]
 add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch \
   -offset [expr {$half_offset + $first * $pitch}] -number_of_straps [expr {$last - $first + 1}]

@@ -1,7 +1,9 @@
 # Lane signal pins on the north (spine) edge, on M5, in data-flow order from west to east
 
-# Ingress fields come first, above the input bank column, and egress fields last, above the
-# output banks. The clock sits near the middle of the edge, with the resets and test pins.
+# Ingress and sequencer fields lie west of the clock, over the input banks, and the test
+# and egress fields east of it, over the output pair d0 and d1. The clock sits at the middle
+# of the edge. The edge east of d1 carries no pin, because the top stands a group of its
+# egress buffer macros over that span.
 proc lane_bus {name width} {
   set bits {}
   for {set i 0} {$i < $width} {incr i} {
@@ -10,12 +12,14 @@ proc lane_bus {name width} {
   return $bits
 }
 
-set pin_order [concat \
+set west_pins [concat \
   [lane_bus ing_data 112] ing_valid ing_hi ing_we [lane_bus ing_addr 8] \
   seq_q_we seq_q_half [lane_bus seq_q 28] seq_rd_valid [lane_bus seq_rd_addr 8] seq_range_err \
-  rst_n clk scan_en [lane_bus scan_in 8] [lane_bus scan_out 8] \
-  bist_en bist_we bist_re [lane_bus bist_addr 8] bist_data bist_clear [lane_bus bist_fail 7] \
-  egr_rd_valid [lane_bus egr_rd_addr 8] egr_valid [lane_bus egr_data 84]]
+  rst_n scan_en [lane_bus scan_in 8]]
+set east_pins [concat \
+  [lane_bus scan_out 8] bist_en bist_we bist_re [lane_bus bist_addr 8] bist_data bist_clear \
+  [lane_bus bist_fail 7] egr_rd_valid [lane_bus egr_rd_addr 8] egr_valid [lane_bus egr_data 84]]
+set pin_order [concat $west_pins clk $east_pins]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -77,20 +81,59 @@ foreach x $tracks {
   }
 }
 
-set count [llength $pin_order]
-set step [expr {[llength $free] / $count}]
-if {$step < 2} {
-  utl::error FLW 723 "$count pins do not fit on the north edge with a free track between them"
+# spans
+# The clock takes the free track nearest the middle of the edge. The east span ends at the
+# east edge of bank d1, found by its place in the hierarchy.
+set d1_right ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64" &&
+      [string first "g_output\[1\].u_bank" [string map {\\ {}} [$inst getName]]] == 0} {
+    set d1_right [[$inst getBBox] xMax]
+  }
 }
-set first [expr {([llength $free] - ($count - 1) * $step - 1) / 2}]
+if {$d1_right eq ""} {
+  utl::error FLW 725 "no bank d1 to end the pin span"
+}
+
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set clock_track [lindex $free 0]
+foreach x $free {
+  if {abs($x - $middle) < abs($clock_track - $middle)} {
+    set clock_track $x
+  }
+}
+set west_free {}
+set east_free {}
+foreach x $free {
+  if {$x < $clock_track} {
+    lappend west_free $x
+  } elseif {$x > $clock_track && $x <= $d1_right} {
+    lappend east_free $x
+  }
+}
 
 set top [expr {double([$die yMax]) / $dbu}]
-set i 0
-foreach name $pin_order {
-  set x [expr {double([lindex $free [expr {$first + $i * $step}]]) / $dbu}]
-  place_pin -pin_name $name -layer M5 -location [list $x $top] -pin_size {0.024 0.192} \
-    -force_to_die_boundary
-  incr i
+proc lane_place_span {names tracks top dbu} {
+  set count [llength $names]
+  set step [expr {[llength $tracks] / $count}]
+  if {$step < 2} {
+    utl::error FLW 723 "$count pins do not fit on their span with a free track between them"
+  }
+  set first [expr {([llength $tracks] - ($count - 1) * $step - 1) / 2}]
+  set i 0
+  foreach name $names {
+    set x [expr {double([lindex $tracks [expr {$first + $i * $step}]]) / $dbu}]
+    place_pin -pin_name $name -layer M5 -location [list $x $top] -pin_size {0.024 0.192} \
+      -force_to_die_boundary
+    incr i
+  }
+  return $step
 }
 
-utl::info FLW 724 "placed $count pins on the north edge, one every $step free M5 tracks"
+set west_step [lane_place_span $west_pins $west_free $top $dbu]
+place_pin -pin_name clk -layer M5 -location [list [expr {double($clock_track) / $dbu}] $top] \
+  -pin_size {0.024 0.192} -force_to_die_boundary
+set east_step [lane_place_span $east_pins $east_free $top $dbu]
+
+utl::info FLW 724 [format "placed %d pins on the north edge, clock at %.3f um, one every %d and %d free M5 tracks west and east of it" \
+  [llength $pin_order] [expr {double($clock_track) / $dbu}] $west_step $east_step]

@@ -16,9 +16,11 @@ export TREE_TRIM_WINDOW = 20
 export BANK_CLOCK_LEAD = 10
 
 # Timing repair
-# Routing moved input port paths up to 21 ps closer to a hold miss at FF than global route
-# showed, and hold inside a block reads a few ps worse in flat timing of the array than alone.
-export HOLD_SLACK_MARGIN = 30
+# Hold inside a block reads a few ps worse in flat timing of the array than alone, and routing
+# moves paths by a few ps against global route, so repair aims 15 ps past the hold limit. The
+# input ports get 15 ps more in flow.sdc, since routing moved their paths up to 21 ps closer
+# to a miss at FF. A flat 30 ps on every path took about 7,200 hold buffers.
+export HOLD_SLACK_MARGIN = 15
 
 # Views
 export VIEW_SDC = $(PROJECT_ROOT)/constraints/tpa_lane/views.sdc
