@@ -75,6 +75,28 @@ detailed router's count. Area is standard-cell area without macros.
      - 0
      - 49,112
      - 5,943
+   * - lane-wide-1
+     - tpa_lane
+     - working tree on 5150f60
+     - finish, GDS, views, whole sign-off: FAIL on ir (VSS 0.608%) and record
+     - +35.4 (sign-off)
+     - 0
+     - +9.1 (FF, sign-off)
+     - 0
+     - 0
+     - 40,628 placed
+     - not recorded
+   * - lane-wide-2
+     - tpa_lane
+     - the commit of its record
+     - finish, GDS, views, whole sign-off: SIGNOFF PASS
+     - +29.1 (sign-off)
+     - 0
+     - +10.4 (FF, sign-off)
+     - 0
+     - 0
+     - 43,433
+     - 5,652
    * - top-route-1
      - beguine_tpa
      - 411c19d

@@ -3,15 +3,15 @@ tpa_lane,bench_pattern_slice_cycles,320
 tpa_lane,bench_random_slice_cycles,509.125
 tpa_lane,bench_slice_cycles,256
 tpa_lane,bench_toggle_slice_cycles,512
-tpa_lane,cell_area_um2,5942.74
-tpa_lane,core_area_um2,14659.1
-tpa_lane,die_area_um2,15241
+tpa_lane,cell_area_um2,5652.17
+tpa_lane,core_area_um2,14648.1
+tpa_lane,die_area_um2,15214.8
 tpa_lane,excepted_endpoints,0
 tpa_lane,exceptions,1
-tpa_lane,hold_slack_ns,0.019488
+tpa_lane,hold_slack_ns,0.010423
 tpa_lane,period_ns,1
-tpa_lane,power_mw,56.6297
-tpa_lane,setup_slack_ns,0.006533
+tpa_lane,power_mw,55.9889
+tpa_lane,setup_slack_ns,0.029097
 tpa_lane,synth_cells,38642
 tpa_lane,timed_endpoints,30840
-tpa_lane,wire_length_um,180753
+tpa_lane,wire_length_um,188348
