@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 NUM_CORES ?= 4
 export NUM_CORES
 
-.PHONY: all test signoff model-test vectors function lock lane-flow-check
+.PHONY: all test signoff model-test vectors function lock lane-flow-check top-check
 
 all: test
 
@@ -55,6 +55,11 @@ lane-flow-check: $(LANE_RESULTS)/3_place.odb
 top-flow-check: $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
 	  FLOW_CHECK_SDC=$(CURDIR)/constraints/beguine_tpa/flow.sdc
+
+# placed top: lanes, buffer macros, crossings and stream pins
+top-check: $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_top_floorplan
 
 # committed lane views, which the top's flow reads
 lane-views-update: lane-views

@@ -22,11 +22,11 @@ FLAT_UNANNOTATED_MAX ?= 0
 FLAT_STA ?= sta -no_init -no_splash -threads 4 -exit
 
 # The specification's clock budgets at SS, in ps. The top part is the 600 ps insertion less
-# the lane's measured 261 ps and the 80 ps kept for derate and margin.
+# the lane's measured 240 ps (run lane-wide-2) and the 80 ps kept for derate and margin.
 CLOCK_BUDGET_core_clk_insertion ?= 600
 CLOCK_BUDGET_axi_clk_insertion ?= 700
 CLOCK_BUDGET_skew ?= 100
-CLOCK_BUDGET_top_part ?= 259
+CLOCK_BUDGET_top_part ?= 280
 CLOCK_BUDGET_lane_to_lane ?= 30
 
 # Final databases of both levels
@@ -94,7 +94,7 @@ ir-maps:
 	mkdir -p $(IR_MAP_DIR)
 	python3 $(FLAT_ROOT)/scripts/ir_map.py $(SIGNOFF_OUT)/tpa_lane/ir $(IR_MAP_DIR)/tpa_lane_ir.png
 	python3 $(FLAT_ROOT)/scripts/ir_map.py $(SIGNOFF_OUT)/beguine_tpa/ir $(IR_MAP_DIR)/beguine_tpa_ir.png \
-	  --width 191.106 --height 411.21 --pixel 1.0
+	  --width 381.834 --height 215.19 --pixel 1.0
 
 # The top's ir check with the bump grid moved by half a pitch in x and y. The configuration is
 # the top's own with its [power] sources made again by bump_sources.py, and the include made

@@ -43,6 +43,7 @@ lane_function=$!
 top_branch() {
   if step top-place make top-place NUM_CORES=4; then
     step top-flow-check make top-flow-check || echo top-flow-check >> "$out/top.failed"
+    step top-floorplan-check make top-check || echo top-floorplan-check >> "$out/top.failed"
     signoff_step early-beguine_tpa run signoff/beguine_tpa.toml \
       --early build/beguine_tpa/results/asap7/beguine_tpa/base/3_place.odb \
       --out "$out/signoff/beguine_tpa.early" || echo early-beguine_tpa >> "$out/top.failed"

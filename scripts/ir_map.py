@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 """Draw the static IR drop that signoff's ir check found as a PNG map, VDD on the left and VSS on the right.
 
-usage: ir_map.py IR_DIR OUT.png [--supply VOLTS] [--pixel UM]
-IR_DIR is a signoff run's ir folder, with VDD.voltage.csv and VSS.voltage.csv.
+usage: ir_map.py IR_DIR OUT.png [--supply VOLTS] [--pixel UM] [--width UM --height UM]
+IR_DIR is a signoff run's ir folder, with VDD.voltage.csv and VSS.voltage.csv. The die size
+comes from the run's layout/final.def unless it is given.
 """
 
 import argparse
 import csv
+import os
+import re
 import struct
 import zlib
 
@@ -22,6 +25,21 @@ def read_drops(path, supply):
             ys.append(float(row["Y location"]))
             drops.append(supply - volts if supply else volts)
     return numpy.array(xs), numpy.array(ys), numpy.array(drops) * 1e3
+
+
+def die_size(ir_dir):
+    path = os.path.join(ir_dir, os.pardir, "layout", "final.def")
+    units = None
+    with open(path) as file:
+        for line in file:
+            found = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if found:
+                units = int(found.group(1))
+            found = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if found and units:
+                left, bottom, right, top = (int(value) for value in found.groups())
+                return (right - left) / units, (top - bottom) / units
+    raise SystemExit(f"{path}: no UNITS or DIEAREA")
 
 
 def raster(xs, ys, drops, width, height, pixel):
@@ -69,9 +87,11 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--supply", type=float, default=0.7, help="VDD at the ir check's corner")
     parser.add_argument("--pixel", type=float, default=0.5, help="pixel size in um")
-    parser.add_argument("--width", type=float, default=84.672, help="die width in um")
-    parser.add_argument("--height", type=float, default=180.0, help="die height in um")
+    parser.add_argument("--width", type=float, help="die width in um")
+    parser.add_argument("--height", type=float, help="die height in um")
     args = parser.parse_args()
+    if args.width is None or args.height is None:
+        args.width, args.height = die_size(args.ir_dir)
 
     panels = {}
     for net, supply in (("VDD", args.supply), ("VSS", 0.0)):

@@ -213,15 +213,13 @@ foreach iterm $register_roots {
 estimate_parasitics -placement
 
 # port strip leg
-# The strip's registers hang below the lanes, about 180 um from the register tap, and they
+# The strip's registers hang below the lanes, about 100 um from the register tap, and they
 # are the stream ports' registers, so they must land close together. The strip's clock gates
-# and its ungated registers come off the tree builder's tree and get a leg of their own: on
-# down the east channel from the spine to the strip, west along the strip to its middle, and
-# from there a tree that halves the gates by position at each level. The ungated registers
-# get a branch of their own.
+# and its ungated registers come off the tree builder's tree and get a leg of their own: from
+# the split point down the middle channel to the strip's middle, and from there a tree that
+# halves the gates by position at each level. The ungated registers get a branch of their own.
 set strip_top [[[$block findInst u_lane0] getBBox] yMin]
 set strip_y [ord::dbu_to_microns [expr {([$core yMin] + $strip_top) / 2}]]
-set strip_x [ord::dbu_to_microns [expr {([$core xMin] + [$core xMax]) / 2}]]
 
 proc is_tree_cell {inst} {
   return [regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]
@@ -259,31 +257,15 @@ foreach iterm [concat $gated_roots $free_roots] {
   $iterm disconnect
 }
 
-# leg, from the trunk buffer where the trunk turns west along the spine
-set turn_net ""
-foreach inst [$block getInsts] {
-  if {[string match clk_trunk_* [$inst getName]]} {
-    lassign [center [$inst getBBox]] x y
-    if {abs($x - $channel_x) < 1.0 && ($turn_net eq "" || $y < $turn_y)} {
-      set turn_net [[$inst getFirstOutput] getNet]
-      set turn_y $y
-    }
-  }
-}
-set drop [expr {$turn_y - $strip_y}]
-set length [expr {$drop + $channel_x - $strip_x}]
-set steps [expr {int(ceil($length / $::env(CLOCK_TRUNK_PITCH)))}]
-set strip_net $turn_net
+# leg, from the split point down the middle channel to the strip's middle
+set strip_x $split_x
+set turn_net $split_net
+set drop [expr {$spine_y - $strip_y}]
+set steps [expr {int(ceil($drop / $::env(CLOCK_TRUNK_PITCH)))}]
+set strip_net $split_net
 for {set step 1} {$step <= $steps} {incr step} {
-  set distance [expr {$length * $step / $steps}]
-  if {$distance <= $drop} {
-    set x $channel_x
-    set y [expr {$turn_y - $distance}]
-  } else {
-    set x [expr {$channel_x - ($distance - $drop)}]
-    set y $strip_y
-  }
-  set strip_net [trunk_buffer clk_strip_trunk_$step $x $y $strip_net]
+  set y [expr {$spine_y - $drop * $step / $steps}]
+  set strip_net [trunk_buffer clk_strip_trunk_$step $split_x $y $strip_net]
 }
 set strip_tap_net [trunk_buffer clk_strip_tap $strip_x $strip_y $strip_net]
 
@@ -717,95 +699,64 @@ puts $report [format "%s: %d strip delay buffers, strip registers %.1f ps agains
 # egress buffer macro clocks
 # The lanes write the egress buffer straight from their output registers, and every input of
 # the macros needs 50 ps of hold, while their read data comes 218 ps after the clock. Each
-# macro clock pin therefore gets a buffer of its own beside it, fed from the free register
-# tree so that the pin leads the registers' mean by MACRO_CLOCK_LEAD. One buffer for all six
-# pins of a name spread them over 49 ps once routed. The buffer also keeps the pin's 25 fF off
-# the tree, which would otherwise hold back every register below the net that feeds it.
-set free_nets {}
-set pending [list $register_net]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  dict set free_nets [$net getName] $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getIoType] ne "INPUT" || ![regexp {^BUFx} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst getFirstOutput] getNet]
-    if {$output ne "NULL"} {
-      lappend pending $output
-    }
-  }
-}
-
+# macro clock pin therefore gets a buffer of its own beside it, so that the pins lead the
+# registers' mean by MACRO_CLOCK_LEAD. The buffer also keeps the pin's 25 fF off the tree,
+# which would otherwise hold back every register below the net that feeds it.
+#
+# The macros stand in two groups at the east ends of the lane columns, up to about 185 um from
+# the register tap and beyond the spine's leaves. Fed from the nearest leaves of the tree,
+# the pins of the east group spread from 406 to 486 ps against a target of 445 ps (run
+# top-wide-1). Each group therefore gets a feed of its own: trunk buffers from the register
+# tap along the spine to the group's middle, then delay buffers there until the group's pins
+# meet the target on average.
 set macro_target [expr {$registers - $::env(MACRO_CLOCK_LEAD)}]
-set candidates {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ BUFx*" *] -filter "direction == output"] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || ![dict exists $free_nets [$net getName]]} {
-    continue
-  }
-  set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk $corner] * 1e12}]
-  lappend candidates [list $net $arrival {*}[center [[$iterm getInst] getBBox]]]
-}
-
-set macro_pins {}
+set die_box [$block getDieArea]
+set die_middle [ord::dbu_to_microns [expr {([$die_box xMin] + [$die_box xMax]) / 2}]]
+set groups {}
 set index 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name
-  dict lappend macro_pins ${pin_name}_$index [[$block findInst $inst_name] findITerm $pin_name]
+  set inst [$block findInst $inst_name]
+  lassign [center [$inst getBBox]] macro_x
+  dict lappend groups [expr {$macro_x < $die_middle ? "west" : "east"}] \
+    [list ${pin_name}_$index [$inst findITerm $pin_name] $macro_x]
   incr index
 }
 set ::macro_clock_pins {}
 
-# The feeding net is the free tree's net nearest to the macros among those within 10 ps of
-# the target less the buffer's own delay. That delay depends on the net chosen, so the choice
-# is made again with the delay measured, until it settles.
-dict for {pin_name iterms} $macro_pins {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [center [$iterm getBBox]] pin_x pin_y
-    set x [expr {$x + $pin_x / [llength $iterms]}]
-    set y [expr {$y + $pin_y / [llength $iterms]}]
+dict for {side pins} $groups {
+  set xs [lmap pin $pins {lindex $pin 2}]
+  set group_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set steps [expr {max(1, int(ceil(abs($group_x - $split_x) / $::env(CLOCK_TRUNK_PITCH))))}]
+  set feed_net $register_net
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$split_x + ($group_x - $split_x) * $step / $steps}]
+    set feed_net [trunk_buffer clk_macro_feed_${side}_$step $x $spine_y $feed_net]
   }
 
-  set name clk_macro_$pin_name
-  set buffer_delay 0
-  set feed ""
-  for {set round 0} {$round < 4} {incr round} {
-    set best {}
-    foreach candidate $candidates {
-      lassign $candidate net arrival net_x net_y
-      set cost [expr {abs($net_x - $x) + abs($net_y - $y) \
-        + 1e3 * max(0, abs($arrival + $buffer_delay - $macro_target) - 10)}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $net $arrival]
-      }
-    }
-    lassign $best - net arrival
-    if {$net eq $feed} {
+  set buffers {}
+  foreach pin $pins {
+    lassign $pin pin_name iterm
+    lassign [center [$iterm getBBox]] x y
+    set name clk_macro_$pin_name
+    $iterm connect [trunk_buffer $name $x $y $feed_net]
+    lappend buffers $name/Y
+  }
+
+  set delays 0
+  while 1 {
+    estimate_parasitics -placement
+    set arrivals [lmap pin $buffers {pin_arrival $pin core_clk $corner}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$mean >= $macro_target - 5 || $delays >= 16} {
       break
     }
-    set feed $net
-    if {$round == 0} {
-      set macro_net [trunk_buffer $name $x $y $feed]
-      foreach iterm $iterms {
-        $iterm connect $macro_net
-      }
-    } else {
-      set input [[$block findInst $name] findITerm A]
-      $input disconnect
-      $input connect $feed
-    }
-    estimate_parasitics -placement
-    set macro_arrival [pin_arrival $name/Y core_clk $corner]
-    set buffer_delay [expr {$macro_arrival - $arrival}]
+    set feed_net [insert_delay clk_macro_feed_${side}_delay_$delays $group_x $spine_y $feed_net]
+    incr delays
   }
-  puts $report [format "%s: %s pins on %s through %s, %.1f ps against %.1f ps" $corner $pin_name \
-    [$feed getName] $name $macro_arrival $macro_target]
+  puts $report [format "%s: %s macro group, %d pins through %d trunk and %d delay buffers, %.1f to %.1f ps against %.1f ps" \
+    $corner $side [llength $buffers] $steps $delays [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals] $macro_target]
 }
 
 # AXI4-Lite clock delay

@@ -39,11 +39,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/tpa_lane_slow.lib $(R
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/tpa_lane_fast.lib $(REGFILE_LIB)
 
 # Floorplan
-# Two lane columns 12 um apart and the 8 um clock channel across. Up the die, the port strip
-# (44 rows under the south lanes), two lane rows and the 37 um spine between them.
-export DIE_AREA = 0 0 191.106 411.21
-export CORE_AREA = 0.864 1.08 190.242 410.13
-export PORT_STRIP_ROWS = 44
+# Two lane columns 12 um apart and the 8 um clock channel across, with 16-site margins. Up the
+# die, the port strip (30 rows under the south lanes), two lane rows and the spine of 133 rows
+# between them: the 28 um egress buffer macros and about 4 um of rows above and below them.
+export DIE_AREA = 0 0 381.834 215.19
+export CORE_AREA = 0.864 1.08 380.97 214.11
+export PORT_STRIP_ROWS = 30
 export MAX_ROUTING_LAYER = M7
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
 
@@ -54,11 +55,13 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_EXCLUDE = u_core_reset/stage* u_axil_reset/stage*
 
 # Macros
-# The egress buffer macros leave 4.6 um of spine above and below; the platform's 2 um row
-# halo would keep only two rows of that.
+# The egress buffer macros leave about 4 um of spine above and below; the platform's 2 um row
+# halo would keep only two rows of that. Paired macros face each other across a pin channel
+# of BUFFER_PIN_CHANNEL.
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+export BUFFER_PIN_CHANNEL = 12
 
 # Power grid and pins
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl

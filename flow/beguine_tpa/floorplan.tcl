@@ -102,9 +102,9 @@ proc writer_lanes {block name lane_master} {
   return [dict keys $lanes]
 }
 
-# A lane's egress pins lie under its own column. The macros are placed west to east by the
-# mean x of the lanes that write them, so that read data bound for the west column does not
-# pass over the pin edge of a macro that feeds the east one.
+# Each macro goes to the lane column of the mean x of the lanes that write it, so the six
+# come in two groups of three, one over each column. Two of them are written by a lane of each
+# column and take the group ends that face the middle channel.
 set ordered {}
 foreach name $buffer_macros {
   set lanes [writer_lanes $block $name $lane]
@@ -119,21 +119,56 @@ foreach name $buffer_macros {
   utl::info FLW 908 "$name written by [lsort $lanes]"
 }
 set buffer_macros [lmap entry [lsort -real -index 0 $ordered] {lindex $entry 1}]
+if {[llength $buffer_macros] != 6} {
+  utl::error FLW 909 "expected six egress buffer macros, found [llength $buffer_macros]"
+}
+
+# lane pin span
+# The lanes' signal pins end well short of their east edge, and the macro groups stand over
+# that free span, so no lane port and no stream crossing lies under a macro.
+source [file join [file dirname [info script]] lane_span.tcl]
+set pin_end [ord::dbu_to_microns [lindex [lane_pin_span $lane] 1]]
 
 set buffer_master [[$block findInst [lindex $buffer_macros 0]] getMaster]
+set buffer_width [ord::dbu_to_microns [$buffer_master getWidth]]
 set buffer_height [ord::dbu_to_microns [$buffer_master getHeight]]
+set halo $::env(MACRO_ROWS_HALO_X)
+set pin_channel $::env(BUFFER_PIN_CHANNEL)
+set group_width [expr {3 * $buffer_width + $pin_channel + 2 * $halo}]
+if {$lane_width - $pin_end < $group_width + 2 * $halo + 2.0} {
+  utl::error FLW 910 [format "a group of three buffer macros (%.2f um) does not fit east of the lanes' pins at %.2f um" \
+    $group_width $pin_end]
+}
 
-# The macros stand side by side over the east lane column in that order, each with a routing
-# gap on its west side, where its pins are. The first one faces the middle channel, which keeps every
-# macro clear of the channel rows. The y position is kept on the M4 track pitch so that
-# the pins sit on tracks.
-set buffer_pitch 14.0
-set buffer_x $east_column
+# groups
+# The pins of a fakeregfile lie on its west edge in R0. Every group is laid out alike, west to
+# east: a macro with its pins toward the open spine, one back to back with it, and a third
+# facing that one across a pin channel. The lanes' egress pins and the spine's logic lie west
+# of a group, so the nets of the second and third macros pass over the first on M6. With the
+# channel at the west end instead, the nets of all three crossed the first macro and detailed
+# routing stalled there at 430 markers (run top-wide-1). Each group ends flush with the east
+# edge of its lane column. The y position is kept on the M4 track pitch so that the pins sit
+# on tracks.
 set buffer_y [expr {($spine_bottom + $spine_top - $buffer_height) / 2}]
 set buffer_y [expr {round($buffer_y / 0.048) * 0.048}]
+set back [expr {2 * $halo}]
 
-foreach name $buffer_macros {
-  set x [expr {round($buffer_x / 0.054) * 0.054}]
-  place_macro -macro_name $name -location [list $x $buffer_y] -orientation R0
-  set buffer_x [expr {$buffer_x + $buffer_pitch}]
+# Each macro's x is rounded up to the site grid, so that no gap is less than asked and no two
+# halos overlap. The group then ends up to three sites short of its column's east edge.
+proc place_group {names orients left gaps y} {
+  set site 0.054
+  set edge $left
+  foreach name $names orient $orients gap [concat 0 $gaps] {
+    set x [expr {ceil(($edge + $gap) / $site - 1e-6) * $site}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    set inst [[ord::get_db_block] findInst $name]
+    utl::info FLW 912 [format "%s %s at x %.3f" $name $orient $x]
+    set edge [ord::dbu_to_microns [[$inst getBBox] xMax]]
+  }
 }
+
+set group_left [expr {$west_column + $lane_width - $group_width - 0.162}]
+place_group [lrange $buffer_macros 0 2] {R0 MY R0} $group_left [list $back $pin_channel] $buffer_y
+
+set group_left [expr {$east_column + $lane_width - $group_width - 0.162}]
+place_group [lrange $buffer_macros 3 5] {R0 MY R0} $group_left [list $back $pin_channel] $buffer_y

@@ -65,15 +65,20 @@ foreach lane $lanes {
 # turn up to M5 within the macro's halo. A core M5 strap 0.13 um from those pins left detailed
 # routing with seven shorts and spacing markers at them that it never cleared (run
 # top-strip-1), so an M5 obstruction over the halo on the pin side keeps the core's straps out
-# while the grid is built. pins.tcl removes it with the lanes' keep-outs.
+# while the grid is built. A mirrored macro has its pins on the east edge. pins.tcl removes
+# the band with the lanes' keep-outs.
 set m5 [[ord::get_db_tech] findLayer M5]
 set pin_band [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
     set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set band [list [$box xMax] [expr {[$box xMax] + $pin_band}]]
+    } else {
+      set band [list [expr {[$box xMin] - $pin_band}] [$box xMin]]
+    }
     lappend ::grid_keepouts [odb::dbObstruction_create $block $m5 \
-      [expr {[$box xMin] - $pin_band}] [expr {[$box yMin] - $pin_band}] \
-      [$box xMin] [expr {[$box yMax] + $pin_band}]]
+      [lindex $band 0] [expr {[$box yMin] - $pin_band}] [lindex $band 1] [expr {[$box yMax] + $pin_band}]]
   }
 }
 
@@ -97,25 +102,38 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offse
 # The pin gaps between the macros hold strong cells such as the macros' clock drivers (a
 # BUFx16f draws about 0.13 mA), and an 18 nm rail gives about 50 ohm/um, so every rail there
 # needs a via stack within about 0.7 um. A second set of straps halfway between the first
-# halves their pitch from the first macro to one pitch past the last. Over the macros the
-# buffer grid below replaces them, and the same straps also cross the port strip under that
-# span.
-set buffer_start [tcl::mathfunc::min {*}$buffer_left]
-set buffer_end [expr {[tcl::mathfunc::max {*}$buffer_right] + $m5_pitch}]
-set first [expr {int(ceil(($buffer_start - $core_left - $m5_offset) / $m5_pitch - 0.5))}]
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
-  -offset [expr {$m5_offset + ($first + 0.5) * $m5_pitch}] \
-  -number_of_straps [expr {int(ceil(($buffer_end - $buffer_start) / $m5_pitch))}]
+# halves their pitch over each group of macros, from one pitch before it to one pitch past
+# it. Over the macros the buffer grid below replaces them, and the same straps also cross the
+# port strip under those spans.
+set spans {}
+foreach left [lsort -real $buffer_left] {
+  set right [lindex $buffer_right [lsearch -real $buffer_left $left]]
+  if {[llength $spans] > 0 && $left - [lindex $spans end 1] < 20.0} {
+    lset spans end 1 [expr {max($right, [lindex $spans end 1])}]
+  } else {
+    lappend spans [list $left $right]
+  }
+}
+foreach span $spans {
+  lassign $span buffer_start buffer_end
+  set buffer_start [expr {$buffer_start - $m5_pitch}]
+  set buffer_end [expr {min($buffer_end + $m5_pitch, $core_right - $m5_pitch)}]
+  set first [expr {int(ceil(($buffer_start - $core_left - $m5_offset) / $m5_pitch - 0.5))}]
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
+    -offset [expr {$m5_offset + ($first + 0.5) * $m5_pitch}] \
+    -number_of_straps [expr {int(ceil(($buffer_end - $buffer_start) / $m5_pitch))}]
+}
 
 # M7 over the lanes
-# Each lane column gets nine VDD/VSS pairs, spread evenly from 4.4 um inside either edge and
-# at the same offsets from every lane's west edge, so every lane is fed at the same crossings
-# with its M6 pins. That leaves corridors of about 7.7 um between pairs for the ingress and
-# egress buses, which run north over the south lanes. The pairs run the whole height, so
-# the port strip has its straps at the same x as the lanes and its pins between them.
+# Each lane column gets fifteen VDD/VSS pairs, spread evenly from 4.4 um inside either edge
+# and at the same offsets from every lane's west edge, so every lane is fed at the same
+# crossings with its M6 pins. That leaves corridors of about 10.5 um between pairs for the
+# ingress and egress buses, which run north over the south lanes. The pairs run the whole
+# height, so the port strip has its straps at the same x as the lanes and its pins between
+# them. scripts/lane_sources.py repeats these positions for the lane's own IR run.
 set m7_width 0.544
 set m7_spacing 0.656
-set m7_pairs 9
+set m7_pairs 15
 set m7_edge 4.4
 set m7_pitch [expr {round(($lane_width - 2 * $m7_edge) / ($m7_pairs - 1) / 0.064) * 0.064}]
 set m7_first [expr {($lane_width - ($m7_pairs - 1) * $m7_pitch) / 2 - $m7_spacing / 2 - $m7_width / 2}]

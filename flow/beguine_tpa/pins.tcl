@@ -81,18 +81,29 @@ proc place_side_group {pins x y} {
 }
 
 # ingress and egress, south edge
+# Each lane column takes its two lanes' groups in the scratchpad's order, spread over the span
+# of the lane's own signal pins, so that every crossing runs straight north to the spine
+# clear of the egress buffer macros, which stand over the east end of each column.
 lassign [lane_span $block u_lane0] west_left west_right - spine_bottom
 lassign [lane_span $block u_lane1] east_left east_right
 lassign [lane_span $block u_lane2] - - spine_top
 
+set lane_master [[$block findInst u_lane0] getMaster]
+source [file join [file dirname [info script]] lane_span.tcl]
+lassign [lane_pin_span $lane_master] pin_start pin_end
+set pin_start [ord::dbu_to_microns $pin_start]
+set pin_end [ord::dbu_to_microns $pin_end]
+
 place_south_group $block [concat \
   [bus_bits ingress_data 0 127] [bus_bits egress_data 0 95] \
-  [bus_bits ingress_data 256 383] [bus_bits egress_data 192 287]] $west_left $west_right
+  [bus_bits ingress_data 256 383] [bus_bits egress_data 192 287]] \
+  [expr {$west_left + $pin_start}] [expr {$west_left + $pin_end}]
 place_south_group $block {ingress_valid ingress_ready egress_valid egress_ready} \
   $west_right $east_left
 place_south_group $block [concat \
   [bus_bits ingress_data 128 255] [bus_bits egress_data 96 191] \
-  [bus_bits ingress_data 384 511] [bus_bits egress_data 288 383]] $east_left $east_right
+  [bus_bits ingress_data 384 511] [bus_bits egress_data 288 383]] \
+  [expr {$east_left + $pin_start}] [expr {$east_left + $pin_end}]
 
 # AXI4-Lite, test and scan, west edge of the spine
 # Chains of the south lanes sit at the south end and those of the north lanes at the north end.

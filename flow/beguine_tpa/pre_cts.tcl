@@ -35,3 +35,4 @@ foreach inst [find_macros] {
   }
 }
 utl::info FLW 911 "[llength $::macro_clock_pins] macro and [llength $::lane_clock_pins] lane clock pins held off the tree"
+

@@ -23,10 +23,12 @@ export STRIP_TRIM_WINDOW = 6
 export STRIP_TRIM_STEP = 15
 export STRIP_CLOCK_LEAD = 20
 
-# The flat budget for the top's part of the lanes' insertion is 259 ps, and the global routes
-# added about 28 ps at the lanes' clock pins to the placement estimate (run top-strip-1), so
-# delay buffers at the lane taps stop at 228 ps on that estimate.
-export LANE_PIN_LIMIT = 228
+# The routed wide lane's tree takes up to 240 ps at SS (the later edge of its slow view's
+# max_clock_tree_path, run lane-wide-2), so with 80 ps kept for derate and margin the top's
+# part of the 600 ps insertion is 280 ps. The global routes added about 28 ps at the lanes'
+# clock pins to the placement estimate (run top-strip-1), so delay buffers at the lane taps
+# stop at 252 ps on that estimate.
+export LANE_PIN_LIMIT = 252
 
 # Trunk buffers stand at most 75 um apart on M5. Closer ones, or BUFx24, only lengthened the
 # trunk to the lanes.
