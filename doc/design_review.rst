@@ -7,7 +7,10 @@ fixed. R1 to R9 are those findings. R10 to R13 are four further cases, settled a
 the Beguine-TPA specification. R14 to R16 come from the review of the port strip change, which
 followed the first routed top (run top-route-1), and R17 to R19 are the faults that run itself
 showed. R20 to R26 come from the routed runs of the design with the strip (top-strip-1 to
-top-strip-10).
+top-strip-10). R27 to R29 come from the review of the wide lane outline of release 1.1, which
+was read against the requirements and the whole plan with the outline, crossing, clock, bump
+and strip figures worked again. Each of its three faults was checked against the macro views
+before the plan was fixed. R30 and later are faults that the runs of the wide outline showed.
 
 Bench runs are named by their plusargs.
 
@@ -71,8 +74,9 @@ Bench runs are named by their plusargs.
        spine-edge pin to sinks 180 um away, through gated stage groups, needs about 230 ps in
        LVT and 280 ps in RVT before the 5% derate.
      - medium
-     - The split is 220 ps top, 300 ps lane and 80 ps for derate and margin, and clock buffers
-       are LVT.
+     - The split is set from the routed lane's measured insertion, with 80 ps kept for derate
+       and margin, and clock buffers are LVT or faster. The wide lane measures 240 ps, which
+       leaves the top 280 ps (run lane-wide-2).
      - ``make check-flat-clock`` (insertion and skew on the flat final layout at SS)
    * - R7
      - A synchronous reset on every flop costs about 3,500 gates a lane (13% of its cells) and
@@ -285,3 +289,50 @@ Bench runs are named by their plusargs.
        moves those runs into the channels beside the lanes (top-strip-9), and lowering the
        channels' M3 and M5 capacity did not keep them out there (runs/top-strip-9.rst).
      - the electrical check of the top's sign-off
+   * - R27
+     - Every signal pin of a ``fakeram_256x64`` (139 on M4) lies along one 42 um edge, the
+       macro blocks M1 to M4 over its whole area, and it cannot be rotated. With the seven
+       banks upright in one row, the input banks facing east and the output banks west, five
+       pin edges (about 695 pins) face the back of the next bank.
+     - high
+     - The banks stand in pairs whose pin edges face each other across a shared 10 um channel
+       (a0 with a1, b0 with b1, d0 with d1), and d2 faces the open rows at the east end. The
+       row is 153.04 um of the lane's 177.876 um core. The floorplan script sets each bank's
+       orientation (MY or R0), and the floorplan check holds it.
+     - the lane placement trial with the floorplan check (run lane-wide-1), and the lane routed
+       with no marker and SIGNOFF PASS (run lane-wide-2)
+   * - R28
+     - A 32 um spine leaves 2 um of rows beside the 28 um egress buffer macros, and six macros
+       in one row each face the back of the next, with 208 pins on one 28 um edge. The routing
+       past the row keeps about 690 horizontal tracks, against the 1,015 of release 1.0's row,
+       where detailed routing already jammed, and about 200 crossing wires land in the row's
+       span with no spine cell in their column.
+     - medium
+     - The macros stand in two groups of three, each over the east end of the column of the
+       lanes that write it, two of them facing each other across a 12 um pin channel and the
+       third back to back with one of them. No lane pin and no crossing lies east of bank d1's
+       east edge (135.4 um into the lane), and the groups start about 141 um into the lane,
+       clear of them. The spine is 133 rows (35.91 um), which keeps about 4 um of rows above
+       and below the macros.
+     - the top's global route with no overflow in the macro spans (run top-wide-1), and the
+       routing check of the top's sign-off
+   * - R29
+     - The top's ``die_area_um2`` goal locked at RTL freeze (at most 78,610 um^2) cannot hold
+       the wide lanes. At 381.834 um across it allows 205.9 um of height, which leaves 34.7 um
+       for the spine and the strip after two 84.51 um lanes and the margins, less than the
+       28 um buffer macros and the 8.1 um strip need together.
+     - high
+     - The goal is derived again from the wide outline (two lane widths, the 12 um channel and
+       the 8 um clock channel across, two lane heights, a 36 um spine and an 8 um strip up,
+       with the core margins) and locked at 82,300 um^2. The die is 82,167 um^2. The lane's
+       goal stays at 15,241 um^2, and its die is 15,215 um^2. The integration notes give the
+       array's new shape.
+     - both levels' ``die_area_um2`` goals in the whole sign-off of release 1.1
+   * - R30
+     - The lane's second set of M5 straps stopped at the shared pin channels, where the banks'
+       clock chains stand. The chains' BUFx12 cells drew their current along the 18 nm rails to
+       via stacks 5.4 um apart, and the VSS drop in the b0/b1 channel reached 0.608% against
+       the lane's 0.6% (run lane-wide-1).
+     - medium
+     - The second set runs over the whole core, the channels included.
+     - the ir check of the lane's sign-off, 0.372% on VDD and 0.399% on VSS (run lane-wide-2)

@@ -1,19 +1,27 @@
 Beguine-TPA integration notes
 =============================
 
-The array is a hard block of 191.106 x 411.21 um, and the accelerator places 32 of them. It is
-delivered unrotated, with its stream pins on the south edge facing the scratchpad, its
-AXI4-Lite, test and scan pins on the west edge, and ``clk`` and ``rst_n`` at the northeast corner
-facing the chip's clock spine. The array uses M1 to M9 over its whole area, M8 and M9 for power
-only, and leaves no tracks for chip signals over it.
+The array is a hard block of 381.834 x 215.19 um (82,167 um^2), and the accelerator places 32 of
+them. It is delivered unrotated, with its stream pins on the south edge facing the scratchpad,
+its AXI4-Lite, test and scan pins on the west edge, and ``clk`` and ``rst_n`` at the northeast
+corner facing the chip's clock spine. The array uses M1 to M9 over its whole area, M8 and M9 for
+power only, and leaves no tracks for chip signals over it.
+
+Release 1.1 turns the lanes to a wide outline, which changes the array's shape from
+191.106 x 411.21 um in release 1.0 to 381.834 x 215.19 um. The south edge with the stream pins
+is twice as long and the block a little over half as tall. The accelerator's placement of its
+32 arrays must be laid out again for the new shape. The 32 arrays take 2.63 mm^2 of the
+chip, against 2.51 mm^2 in release 1.0, and each still carries 32 VDD and 32 VSS bumps.
 
 Pins
 ----
 
 The south edge carries the 900 stream pins on M7, in the groups below from west to east and in
 bit order within each group (the order of Beguine-TPA interface, section "Integration"). The
-two groups of a lane column are spread evenly together over that column's M7 tracks clear of
-the supply straps, and the handshakes sit under the channel between the columns. The
+two groups of a lane column are spread evenly together over the M7 tracks clear of the supply
+straps within the span of the lanes' signal pins, 1.08 um to 135.4 um from the column's west edge,
+and the handshakes sit under the channel between the columns. No stream pin lies under the
+east 44.6 um of a column. The LEF gives each pin's exact position. The
 scratchpad's pins should follow the same order, so that no bus crosses another between the two
 blocks.
 
@@ -23,23 +31,29 @@ blocks.
    * - Group
      - Pins
      - Under
+     - x from the die's west edge (um)
    * - lane 0
      - ``ingress_data[127:0]``, then ``egress_data[95:0]``
      - west column
+     - within 1.944 to 136.264, with lane 2
    * - lane 2
      - ``ingress_data[383:256]``, then ``egress_data[287:192]``
      - west column
+     - within 1.944 to 136.264, with lane 0
    * - handshakes
      - ``ingress_valid``, ``ingress_ready``, ``egress_valid``, ``egress_ready``
      - middle channel
+     - within 180.9 to 192.9
    * - lane 1
      - ``ingress_data[255:128]``, then ``egress_data[191:96]``
      - east column
+     - within 193.98 to 328.3, with lane 3
    * - lane 3
      - ``ingress_data[511:384]``, then ``egress_data[383:288]``
      - east column
+     - within 193.98 to 328.3, with lane 1
 
-Behind the south pins the array has a strip of rows, 11.88 um deep, that holds a register slice
+Behind the south pins the array has a strip of 30 rows, 8.1 um deep, that holds a register slice
 on each stream and the port buffers. Every stream pin meets a register, clock gate or buffer of
 the strip within a few um, so the scratchpad drives a short net into a small input load, and
 every stream output leaves from a register of the strip through its port buffer.
@@ -202,14 +216,15 @@ clocks.
 
 The insertion limits let the chip balance the array against its neighbours. Insertion runs from
 the clock port to every register and macro clock pin of the flat array, lanes included, and the
-skew is taken over the same pins. Of the 600 ps, 259 ps are the top's part, from ``clk`` to the
-lanes' clock pins.
+skew is taken over the same pins. In release 1.0, 259 ps of the 600 ps were the top's part,
+from ``clk`` to the lanes' clock pins. Release 1.1's wide lane takes 240 ps inside, which
+leaves the top 280 ps (run lane-wide-2).
 
 The measured figures are from release 1.0 (run release-1.0), on the flat routed array at SS
 in functional mode (``make check-flat-clock``). That layout is not signed off (its crossing's
 slew misses), but every clock figure is within its limit.
 
-.. list-table:: Measured clock figures
+.. list-table:: Measured clock figures of release 1.0
    :header-rows: 1
 
    * - Figure
@@ -291,17 +306,17 @@ and counts its drop from there down, so the drop above the bumps belongs to the 
 The analysis assumes bump columns that alternate VDD and VSS every 25 um across the array, a
 bump every 50 um in each column, and the grid centred on the die, so that the die's middle falls
 between a VDD column and a VSS column and between two bump rows. From the die's lower left
-corner, the VDD columns are at x = 8.053 um plus multiples of 50 um, the VSS columns at
-x = 33.053 um plus multiples of 50 um, and the bump rows at y = 30.605 um plus multiples of
-50 um. Each bump is a 16 um pad, and every M9 strap of its net that lies wholly under the pad is
-fed at two points 5 um either side of the pad's centre. The M8 and M9 straps form a uniform
-mesh (2 um straps, a VDD and a VSS strap every 6 um), so a pad anywhere on the array covers
-straps of its net.
+corner, the VDD columns are at x = 3.417 um plus multiples of 50 um, the VSS columns at
+x = 28.417 um plus multiples of 50 um, and the bump rows at y = 32.595 um plus multiples of 50 um.
+The die holds eight columns of each net and four rows. Each bump is a 16 um pad, and every M9
+strap of its net that lies wholly under the pad is fed at two points 5 um either side of the
+pad's centre. The M8 and M9 straps form a uniform mesh (2 um straps, a VDD and a VSS strap every
+6 um), so a pad anywhere on the array covers straps of its net.
 
 The top's drop is analysed at these nominal bump positions and again with the whole grid moved
-by half a pitch (25 um) in x and y. In release 1.0 the top's static drop is 1.48% on VDD and
-1.21% on VSS at the nominal bump positions, and 1.17% on VDD and 1.21% on VSS with the grid
-moved (``make ir-shift``), against the top's share of 1.8% at the simulated power.
+by half a pitch (25 um) in x and y. In release 1.0 the top's static drop was 1.48% on VDD and
+1.21% on VSS at that die's nominal bump positions, and 1.17% on VDD and 1.21% on VSS with the
+grid moved (``make ir-shift``), against the top's share of 1.8% at the simulated power.
 
 Test
 ----

@@ -537,8 +537,25 @@ South edge pins, west to east, all on M7, in bit order within each group:
 #. lane 1: ``ingress_data[255:128]``, then ``egress_data[191:96]``
 #. lane 3: ``ingress_data[511:384]``, then ``egress_data[383:288]``
 
-Lanes 0 and 2 stand in the west column and lanes 1 and 3 in the east, so each group lies
-under the lane column that it serves and no group crosses another. The AXI4-Lite port,
-``irq``, ``axil_clk``, ``axil_rst_n``, ``test_mode``, ``scan_en`` and the scan ports are on the
-west edge, and ``clk`` and ``rst_n`` at the northeast corner. Scan bits 37 to 39 sit at the
-south end of the west edge, beside the port strip, and the other scan bits by the spine.
+Lanes 0 and 2 stand in the west column and lanes 1 and 3 in the east. The two groups of a
+column are spread evenly together over the span of the lanes' signal pins, which lies
+within 1.08 um and 135.4 um of the column's west edge. Each group thus lies under the lane
+column that it serves and no group crosses another.
+
+.. list-table:: South edge spans
+   :header-rows: 1
+
+   * - Groups
+     - x from the die's west edge (um)
+   * - lanes 0 and 2
+     - within 1.944 to 136.264
+   * - ``ingress_valid``, ``ingress_ready``, ``egress_valid``, ``egress_ready``
+     - within 180.9 to 192.9, the channel between the columns
+   * - lanes 1 and 3
+     - within 193.98 to 328.3
+
+No stream pin lies under the east 44.6 um of either column, where the top stands its egress
+buffer macros. The AXI4-Lite port, ``irq``, ``axil_clk``, ``axil_rst_n``, ``test_mode``,
+``scan_en`` and the scan ports are on the west edge, and ``clk`` and ``rst_n`` at the northeast
+corner. Scan bits 37 to 39 sit at the south end of the west edge, beside the port strip, and
+the other scan bits by the spine.

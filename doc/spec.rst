@@ -600,18 +600,29 @@ core is in reset.
 Clock trees
 ~~~~~~~~~~~
 
-``clk`` enters at the northeast corner. The core trunk runs south in the 8 um channel on the east
-edge to the spine and then west along the spine, with a branch to the clock pin of each lane on
-its spine edge. Each lane has its own tree from its pin through the stage-group clock gates.
-The port strip gets its own leg of the trunk. It leaves where the trunk turns along the spine,
-goes on down the east channel to the strip and west along it to the strip's middle, and from
-there a tree halves the strip's branches by position at each level. Delay at the root of the
-strip's tree sets the mean arrival of its registers to the same target as the spine's registers,
-which is the lanes' clock pin arrival plus the lane's own insertion.
+``clk`` enters on M4 at the northeast corner. The core trunk runs south down the middle of the
+8 um channel on the east edge to the middle of the spine, then west along the spine to the split
+point over the middle channel, halfway between the clock pins of the two lane columns. There it
+branches to one tap for each column, which stands in the middle of the spine between the
+column's two clock pins and feeds both lanes, to the root of the spine's register tree, and to
+the port strip's leg. The trunk's buffers stand at most 75 um apart. Each lane has its own tree
+from its pin at the middle of its spine edge through the stage-group clock gates.
+
+The port strip's leg runs straight down the middle channel from the split point to the strip,
+and from there a tree halves the strip's clock gates by position at each level. The strip's
+ungated registers get a branch of their own. Delay at the root of the strip's tree sets the mean
+arrival of its registers 20 ps ahead of the spine's target, which is the lanes' clock pin
+arrival plus the lane's own insertion. Arriving early keeps the strip's port registers ahead of
+the mean that the port budgets count from, which gives the stream inputs their hold margin. Each
+egress buffer macro clock pin has a separate buffer, fed from the register tree so that the
+pin leads the registers by 30 ps, for the macros' 50 ps hold time.
+
 ``axil_clk`` enters on the west edge with the AXI4-Lite port. The crossing registers sit at the
-west end of the spine, which the core trunk reaches last, so the AXI4-Lite tree is delayed to
-match the core tree there. This is why it gets the longer insertion budget. Clock buffers are
-LVT. The budgets are derived in `Clock insertion and skew`_.
+west end of the spine, which the core's register tree reaches last, so the AXI4-Lite tree is
+delayed to match the core tree there. This is why it gets the longer insertion budget. Clock
+buffers at both levels are SLVT (``BUFx12``, ``BUFx16f`` and ``BUFx24``), so that the lanes'
+trees and the top's trunk track each other from corner to corner. The budgets are derived in
+`Clock insertion and skew`_.
 
 Timing targets
 ~~~~~~~~~~~~~~
@@ -722,6 +733,12 @@ cycles for ``rst_n`` and 3 ``axil_clk`` cycles for ``axil_rst_n``.
 Floorplan
 ---------
 
+The stream crossing between the port strip and the spine passes over a south lane on M7, where
+no repeater can stand, so its length is the height of a lane. The lane is therefore a 2:1
+rectangle lying east-west, with its pins on the long north edge that faces the spine, and a
+crossing wire is about 85 um long. Over an upright lane it was 180 um, too long for the slew at
+its receivers.
+
 .. list-table::
    :header-rows: 1
 
@@ -729,62 +746,235 @@ Floorplan
      - Size (um)
      - Contents
    * - lane partition
-     - 84.672 x 180
-     - input banks in a column on the west edge, pins facing east (a0 and b0 at the north end,
-       a1 and b1 to the south), output banks d0, d1 and d2 in a column on the east edge, pins
-       facing west, and the three multipliers in the 50 um band between them, M0 at the north
-       beside a0 and b0, M2 at the south beside a1 and b1, M1 between, ports on the north
-       (spine) edge, directions as placed in the south row
+     - 180.036 x 84.51
+     - the seven banks in one row on the south core edge, the adders and the three multipliers
+       in the band above the row and at its east end, signal pins on the north (spine) edge,
+       directions as placed in the south row
    * - array
-     - 191.106 x 411.21
+     - 381.834 x 215.19
      - the port strip along the south edge, lanes 0 and 1 in the south row above it, lanes 2
        and 3 mirrored in the north row, lanes 0 and 2 in the west column
    * - port strip
-     - 189.378 x 11.88
-     - 44 rows across the whole core under the south lanes: the ingress and egress slices, the
+     - 380.106 x 8.1
+     - 30 rows across the whole core under the south lanes: the ingress and egress slices, the
        stream port buffers and the strip's ends of the crossings to the spine
    * - spine
-     - 181.344 x 37.17
-     - from west to east, the AXI4-Lite block, the descriptor queue and sequencer, the ingress
-       registers, the six egress buffer macros in a row (macros 0, 3, 1, 4, 2 and 5) and the
-       MBIST controller
+     - 372.072 x 35.91
+     - 133 rows between the lane rows: the top logic, the spine's ends of the crossings and the
+       six egress buffer macros in two groups of three, one over the east end of each column
    * - channel between the lanes of a row
-     - 12 x 180
+     - 12 x 84.51
      - the handshake and control nets between the port strip and the spine, with their repair
-       buffers
+       buffers, and in the south row the port strip's clock leg
    * - east channel
-     - 8 x 397
-     - the core clock trunk from the northeast corner, and below the spine the port strip's
-       leg of it
+     - 8.034 x 204.93
+     - the core clock trunk from the northeast corner down to the spine
 
-Across the array, two lanes, the middle channel and the east channel make
-``84.672 + 12 + 84.672 + 8 = 189.3`` um of core, and the margins at the edges bring the die to
-191.106 um. Up the array, the port strip, two lanes and the spine take
-``11.88 + 2 x 180 + 37.17 = 409.05`` um, the whole core, and the die adds 1.08 um at each edge. The lane's width of 84.672 um was set at its
-first placement (run lane-place-1), against the first cut of 90 um. The strip is a whole number
-of rows, and the floorplan step stops if the slices fill more than half of its rows, which
-leaves room for repair and hold buffers.
+Lane outline
+~~~~~~~~~~~~
 
-The egress buffer macros stand in the order of the lanes that write them, west first: macro 0
-(lane 0), 3 (lane 2), 1 (lanes 0 and 1), 4 (lanes 2 and 3), 2 (lane 1) and 5 (lane 3). Lanes 0
-and 2 have their egress pins under the west column, so their read data leaves the row at its
-west end without passing over the pin edge of a macro that feeds the east column. In index
-order, lane 2's fields in macros 3 and 4 ran west over macro 2's pin edge, which then held the
-most nets of the six and both routing markers of run top-strip-3.
+A ``fakeram_256x64`` (16.72 x 42 um) has all 139 signal pins on M4 along one 42 um edge, its
+west edge in R0, and it blocks M1 to M4 over its whole area. No pin edge may therefore face the
+back of another bank. The banks stand in one row on the south core edge, in pairs whose pin
+edges face each other across a shared 10 um pin channel (a0 with a1, b0 with b1, d0 with d1),
+in data-flow order from the ingress end in the west. Neighbouring pairs stand back to back
+2 um apart, the width of the two 1 um halos, so that no row is cut between them. d2 comes
+last, mirrored, with its pins toward the open rows at the east end of the row.
 
-The macros of the lane are ``fakeram_256x64`` (16.72 x
-42 um, pins on M4 along one long side), so the input banks are mirrored to face east.
+.. list-table:: Banks, lower left corner at y = 1.08 um
+   :header-rows: 1
+
+   * - Bank
+     - Orientation
+     - x (um)
+     - Pins face
+   * - a0
+     - MY
+     - 1.08
+     - east, across the channel to a1
+   * - a1
+     - R0
+     - 27.80
+     - west
+   * - b0
+     - MY
+     - 46.52
+     - east, across the channel to b1
+   * - b1
+     - R0
+     - 73.24
+     - west
+   * - d0
+     - MY
+     - 91.96
+     - east, across the channel to d1
+   * - d1
+     - R0
+     - 118.68
+     - west
+   * - d2
+     - MY
+     - 137.40
+     - east, toward the open rows
+
+The row is ``7 x 16.72 + 3 x 10 + 3 x 2 = 153.04`` um long and runs from x 1.08 to 154.12 um.
+The adders and the three multipliers are placed in the band of about 40 um above it (y 44.1 to
+83.4 um) and in the 24.8 um of rows east of it. Each shared channel is a soft placement
+blockage over its whole width between the halos (8 um), because each bank input needs a few
+hold buffers near its pin. The blockage keeps ordinary logic out and leaves the channel to hold
+and repair buffers for both pin edges. d2 faces open rows and has a 2.5 um soft keep-out in
+front of its pins.
+
+The core is 3,294 sites by 305 rows (177.876 x 82.35 um), which holds the 42 um bank row and the
+band above it. With 1.08 um margins on each side the die is 180.036 x 84.51 um, or 15,215 um^2
+against the specification's 15,241 um^2. The lane's 5,173 um^2 of cells after the scan swap (the
+netlist of release 1.0, since the RTL is unchanged) fill ``5,173 / (14,648 - 4,916) = 53%`` of
+the core outside the banks, which is the starting utilization.
+
+The lane's 296 signal pins are on M5 along the north edge, on free tracks clear of the M5
+straps and at least 1.08 um from either corner, with at least one free track between
+neighbours. The clock pin takes the free track nearest the middle of the edge. The fields west
+of it lie over the input banks and those east of it over d0 and d1. The east field ends at
+d1's east edge, and the 44.6 um of edge east of that carry no pin, because the top stands a
+group of its egress buffer macros over that span.
+
+.. list-table:: Lane pins on the north edge, west to east
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Place
+   * - ``ing_data``, ``ing_valid``, ``ing_hi``, ``ing_we``, ``ing_addr``
+     - 123
+     - west field, from x 1.08 um
+   * - ``seq_q_we``, ``seq_q_half``, ``seq_q``, ``seq_rd_valid``, ``seq_rd_addr``,
+       ``seq_range_err``
+     - 40
+     - west field
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - 10
+     - west field, next to the clock
+   * - ``clk``
+     - 1
+     - x 89.868 um
+   * - ``scan_out``, ``bist_en``, ``bist_we``, ``bist_re``, ``bist_addr``, ``bist_data``,
+       ``bist_clear``, ``bist_fail``
+     - 28
+     - east field, next to the clock
+   * - ``egr_rd_valid``, ``egr_rd_addr``, ``egr_valid``, ``egr_data``
+     - 94
+     - east field, ending at x 135.4 um
+
+The lane owns M1 to M6 over its whole area. Its abstract blocks M1 to M5 over the whole die and
+M6 over the whole die less its supply strap pairs, which stay pins. The top can route nothing
+over a lane below M7. An abstract that covered only the core would leave the 1.08 um margins
+open on M3 and M5 along every lane edge, and the top's router would take them.
+
+Array outline
+~~~~~~~~~~~~~
+
+Across the array, the margins, two lanes, the middle channel and the east clock channel make
+``0.864 + 180.036 + 12 + 180.036 + 8.034 + 0.864 = 381.834`` um. Up the array, the margins,
+the port strip, two lanes and the spine make ``1.08 + 8.1 + 84.51 + 35.91 + 84.51 + 1.08 =
+215.19`` um. The die is 82,167 um^2 against the specification's 82,300 um^2. The margins are
+16 sites across and 4 rows up. The spine's 133 rows hold the 28 um egress buffer macros with
+about 4 um of rows above and below them, for the routing past the macro groups. The strip is a
+whole number of rows, and the floorplan step stops if the slices fill more than half of them,
+which leaves room for repair and hold buffers.
+
+.. list-table:: Lanes
+   :header-rows: 1
+
+   * - Instance
+     - Column, row
+     - Orientation
+     - Lower left corner (um)
+   * - ``u_lane0``
+     - west, south
+     - R0
+     - 0.864, 9.18
+   * - ``u_lane1``
+     - east, south
+     - R0
+     - 192.9, 9.18
+   * - ``u_lane2``
+     - west, north
+     - MX
+     - 0.864, 129.6
+   * - ``u_lane3``
+     - east, north
+     - MX
+     - 192.9, 129.6
+
+The north row is mirrored so that every lane has its pin edge on the spine. A
+``fakeregfile_64x64`` (8.36 x 28 um) has its pins on one 28 um edge, its west edge in R0. The
+floorplan step traces each macro's write data back to the lanes and sorts the macros by the
+mean x of the lanes that write them. The first three form the west group and the last three the
+east group. In each group two macros face each other across a 12 um pin channel and the third
+stands back to back with one of them, 2 um away, its pins toward open rows. Each group is
+``3 x 8.36 + 12 + 2 = 39.08`` um wide and ends flush with the east edge of its lane column, so
+it covers the lanes from about 141 um east of their west edge, clear of the last lane pin at
+135.4 um. The macros stand in the middle of the spine at y = 97.632 um, on the M4 track pitch,
+with about 4 um of spine rows below and above them.
+
+.. list-table:: Egress buffer macros, west to east
+   :header-rows: 1
+
+   * - Macro
+     - Written by
+     - Orientation
+     - x (um)
+     - Pins face
+   * - 0
+     - lane 0
+     - MY
+     - 141.804
+     - east, across the channel to macro 3
+   * - 3
+     - lane 2
+     - R0
+     - 162.162
+     - west
+   * - 1
+     - lanes 0 and 1
+     - MY
+     - 172.530
+     - east, into the middle channel
+   * - 4
+     - lanes 2 and 3
+     - R0
+     - 333.882
+     - west, toward the spine rows over the lane pins
+   * - 2
+     - lane 1
+     - MY
+     - 344.196
+     - east, across the channel to macro 5
+   * - 5
+     - lane 3
+     - R0
+     - 364.554
+     - west
 
 The ingress and egress pins are on M7 on the south edge, in the order given in Beguine-TPA
-interface, section "Integration", so that each group lies under the lane column it serves and
-no group crosses another. Every stream pin meets its first cell in the port strip within a few
-um. Each of the 784 data bits between the strip and the spine (448 ingress, 336 egress) runs
-north over lane 0 or 1 on one M7 wire, with a sized buffer driving it at one end and another
-receiving it at the other. The wire is held as one piece, because no repair buffer can stand
-over a lane. The readies, resets and enables between strip and spine are left to repair, which
-buffers them through the channels. The AXI4-Lite, test and scan pins are on the west edge of the
+interface, section "Integration". The groups of the two lanes of a column (448 pins) are spread
+evenly over the free M7 tracks within the span of the lane's signal pins, 1.08 to 135.4 um
+from the column's west edge, with at least two free tracks for each pin. The four handshakes
+sit under the middle channel. Every stream pin meets its first cell in the port strip within a
+few um.
+
+Each bit that crosses between the strip and the spine to at most four loads, which covers the
+784 data bits (448 ingress, 336 egress), has a sized buffer that drives it at one end and
+another that receives it at the other, both on one column. The column is the strip cell's, next
+to its stream pin, and it is kept within the lane's pin span, which the macro groups leave
+free. The wire runs straight north on M7 over a south lane, about 85 um, and is held as one
+piece, because no repair buffer can stand over a lane. Over a south lane the 392 data wires of
+its column (224 ingress and 168 egress bits) take about 22% of the roughly 1,800 M7 tracks in
+the span that the supply straps leave free. Nets with more loads or with loads on both sides,
+such as the readies, resets and enables, are left to repair, which buffers them through the
+middle channel. The AXI4-Lite, test and scan pins are on M4 on the west edge of the
 spine, except the port strip's scan chains, whose pins are at the strip's west end. ``clk`` and
-``rst_n`` are at the northeast corner. The lane's ports are on M5 along its spine edge.
+``rst_n`` are on M4 at the northeast corner.
 
 .. list-table::
    :header-rows: 1
@@ -796,19 +986,20 @@ spine, except the port strip's scan chains, whose pins are at the strip's west e
    * - M1, M2
      - vertical, horizontal
      - signals, power rails
-     - signals in the spine and channels
+     - signals in the spine, strip and channels
    * - M3, M4
      - vertical, horizontal
      - signals, macro pins on M4
-     - signals
+     - signals in the spine, strip and channels, macro pins on M4
    * - M5, M6
      - vertical, horizontal
      - signals, lane pins on M5, power straps, M6 straps as the lane's power pins
-     - signals
+     - signals in the spine, strip and channels, power straps
    * - M7
      - vertical
      - not used
-     - the crossings between the port strip and the spine, other top signals, power straps
+     - the stream pins, the crossings between the port strip and the spine, other top signals,
+       power straps
    * - M8, M9
      - horizontal, vertical
      - not used
@@ -817,21 +1008,38 @@ spine, except the port strip's scan chains, whose pins are at the strip's west e
 Power grid
 ----------
 
-The lane's grid has M1 and M2 rails and M5 and M6 straps. The straps are denser over the
-multiplier band, where the power virus draws the most current. Across the array these bands hold
-twelve multipliers, the densest current on the die. The lane's power pins are its M6 straps. The
-top adds M7, M8 and M9. The M7 straps leave corridors for the south buses, and M8 and M9 carry
-power only. VDD and VSS bumps sit at 50 um pitch over the whole array and are modeled in the IR
-runs as sources on the M9 straps under each bump.
+The lane's grid has M1 and M2 rails, vertical M5 strap pairs every 5.4 um and horizontal M6
+strap pairs every 5.4 um. The 16 M6 pairs are the lane's power pins. A second set of M5 pairs
+halfway between the first halves the M5 pitch to 2.7 um over the whole lane except the three
+shared pin channels, where every M5 track is needed to bring the banks' pins north. The
+multipliers in the band above the banks draw the most current under the power virus, and across
+the array the four bands hold twelve multipliers, the densest current on the die. The M5 straps
+take their phase from the bank edges, because a pair across a bank edge or a halo edge loses
+its vias to the bank's M4 supply pins or to the rails. The banks' M4 supply pins connect to the
+M5 straps above them.
 
-The spine's grid was redesigned from the first routed top's drop map, which peaked at the six
-egress buffer macros (4.5% against the top's 1.8%): M8 and M9 are uniform meshes of 2 um
-straps, a VDD and a VSS strap every 6 um, over the whole die; M5 and M6 run at a 2.7 um pitch
-in the spine, the channels and the port strip; each macro gets M5 straps of its own at a
-2.16 um pitch with a via on every M4 supply bar that they cross; and M5 is doubled to 1.35 um
-over the macro row. The M6 to M7 vias use a cut pitch of 0.08 um. The M7 positions over the
-lanes are unchanged, so the bus corridors and the lanes' feed points stay where the lane's own
-IR run assumes them.
+The top adds M7, M8 and M9. Over each lane column M7 carries 15 VDD and VSS pairs of 0.544 um
+straps 0.656 um apart, centred on the lane and at the same offsets over each lane. The pitch is
+``(180.036 - 2 x 4.4) / 14 = 12.231`` um rounded to the 0.064 um track pitch, 12.224 um, which
+places the outer pairs about 4.4 um inside the lane's edges and leaves corridors of
+``12.224 - 2 x 0.544 - 0.656 = 10.48`` um between pairs for the crossing. The pairs run the whole
+height of the die, so the strip has its straps at the same x as the lanes and its stream pins
+between them. One more pair runs down the middle of each channel.
+
+In the spine, the channels and the strip, M5 and M6 run at a 2.7 um pitch, and the lanes'
+obstructions keep both out of the lanes. The egress buffer macros reach the grid only through
+M4 bars across the macro, VDD and VSS alternating every 0.768 um. Each macro therefore gets M5
+pairs of its own every 2.16 um, with a via on every bar they cross, from 0.84 um inside its pin
+edge. The core's M5 straps are kept out of the macros' pin-side halo, where every M4 track is a
+signal pin. Over each macro group, from one pitch before it to one pitch past it, M5 is doubled
+to 1.35 um, and the same straps cross the strip under the group. M8 and M9 are uniform meshes of
+2 um straps, a VDD and a VSS strap every 6 um, over the whole die. The M6 to M7 vias use a cut
+pitch of 0.08 um and the M8 to M9 vias one of 0.114 um.
+
+VDD and VSS bumps sit at 50 um pitch over the whole array, in columns that alternate between the
+two nets every 25 um, with the grid centred on the die. The die holds eight columns and four
+rows of each net, 32 VDD and 32 VSS bumps. The IR runs model each bump as sources on the M9
+straps under it. The bump positions are given in Beguine-TPA integration notes.
 
 The macros are counted in the IR runs at full activity, 1.2 mW for each ``fakeram_256x64`` and
 0.5 mW for each ``fakeregfile_64x64``. That is 8.4 mW for the seven banks of a lane and
@@ -843,22 +1051,24 @@ Two rules tie the lane's IR run to the top:
 * The top's power-grid script fixes the positions of the M7 straps over the lanes and places
   them at the same offsets over each of the four. One lane run then covers every placement.
 * The lane's IR run takes its supply sources only at the crossings of those M7 straps with the
-  lane's M6 pins. The drop along M6 between two M7 straps is then counted in the lane's share,
-  and neither level leaves it out.
+  lane's M6 pins, 15 by 16 for each net. The drop along M6 between two M7 straps is then counted
+  in the lane's share, and neither level leaves it out.
 
 Test
 ----
 
 Every flop is on a scan chain except the reset synchronizers. Each lane has eight chains and the
 top eight (four on ``clk`` in the spine, three on ``clk`` in the port strip and one on
-``axil_clk``), each in one clock domain and at most 600 flops long, ordered by placement. Each
-strip chain takes a stretch of the strip, east along its lower half and back west along its
-upper half, so that no chain crosses a lane. In the spine a chain takes the gaps between the
-egress buffer macros one at a time, down one gap and up the next, because a chain ordered by
-height alone hops across a macro every few flops. The top's chains are stitched after placement. The
-lane chains reach top ports without being joined. Test enable forces every clock gate open. Scan
-is inserted by the project's own OpenDB script, because ``scan_replace`` fails on ASAP7. The
-chain map is given in Beguine-TPA integration notes.
+``axil_clk``), each in one clock domain and at most 600 flops long, ordered by placement. A lane
+chain takes an upright stretch of the lane, down its western half and back up its eastern half,
+so that both ends lie on the spine edge with the lane's scan ports, which sit on either side of
+its clock pin. Each strip chain takes a stretch of the strip, east along its lower half and back
+west along its upper half, so that no chain crosses a lane. In the spine a chain passes the
+egress buffer macros one gap at a time, down one gap and up the next, because a chain ordered by
+height alone hops across a macro every few flops. The top's chains are stitched after placement.
+The lane chains reach top ports without being joined. Test enable forces every clock gate open.
+Scan is inserted by the project's own OpenDB script, because ``scan_replace`` fails on ASAP7.
+The chain map is given in Beguine-TPA integration notes.
 
 Sizes and margins
 -----------------
@@ -869,40 +1079,37 @@ first placement and sign-off, and recorded in ``runs/``.
 Area
 ~~~~
 
-The lane is ``90 x 180 = 16,200 um^2``. Its seven macros take ``7 x 16.72 x 42 = 4,916 um^2``,
-30% of it. At the starting utilization of 53%, counting cells and macros against the whole
-partition as OpenROAD reports it, cells and macros together fill ``8,586 um^2``, which leaves
-``3,670 um^2`` for cells. Spread over the planned 26,000 cells that is 0.141 um^2 a cell, and the
-cells fill 33% of the 11,284 um^2 outside the macros. Across the lane, two macro columns and the
-band take ``2 x 16.72 + 50 = 83.4`` um of the 90 um, which leaves 6.6 um for halos. Along it the
-four input banks take 168 um of the 180 um.
+The lane is ``180.036 x 84.51 = 15,215 um^2``. Its seven macros take
+``7 x 16.72 x 42 = 4,916 um^2``, 32% of it. The core outside the banks is
+``177.876 x 82.35 - 4,916 = 9,732 um^2``, and the routed lane's 5,652 um^2 of cells fill 58%
+of it (run lane-wide-2). Along the lane the bank row takes 153.04 um of the 177.876 um core,
+and the band above it is about 40 um high.
 
-The array is ``191.106 x 411.21 = 78,586 um^2``, and the lanes take
-``4 x 84.672 x 180 = 60,964 um^2`` of it (78%). The port strip's 44 rows cover ``189.378 x 11.88 = 2,250 um^2``. The
-spine is ``181.344 x 37.17 = 6,741 um^2``. Its six register-file macros (8.36 x 28 um each,
-1,404 um^2, pins on one long side) stand in a row of at least 50.2 um plus the gaps for their
-pins, which leaves 9 um of spine height beside them. If the top's planned 14,000 cells average
-the lane's 0.141 um^2, they take 1,977 um^2, and the spine would be at
-``(1,977 + 1,404)/6,741 = 50%`` before the slices and port buffers moved out into the strip.
+The array is ``381.834 x 215.19 = 82,167 um^2``, and the lanes take
+``4 x 15,215 = 60,859 um^2`` of it (74%). The port strip's 30 rows cover
+``380.106 x 8.1 = 3,079 um^2``. The spine is ``372.072 x 35.91 = 13,361 um^2``. Its six
+register-file macros (8.36 x 28 um each, 1,404 um^2, pins on one long side) stand in two groups
+of 39.08 um, which leaves about 4 um of spine rows above and below them.
 
 The south edge carries ``512 + 384 + 4 = 900`` pins. The 448 pins of one lane column are spread
-evenly over its 84.672 um width, on the M7 tracks clear of the supply straps, with at least two
-free tracks for each pin. Over a south lane the 392 crossing wires of its column (224 ingress
-and 168 egress residue bits) use 30% of the 1,323 M7 tracks, and the rest is shared by the
-straps and the top's other wires. Each lane has 297 signal pins, and on every other M5 track
-(96 nm) they take 28.5 um of its 84.672 um spine edge.
+over the lanes' pin span, on the roughly 1,800 M7 tracks there that the supply straps leave
+free, which gives each pin about four tracks. Over a south lane the 392 crossing wires of its
+column use about 22% of those tracks. Each lane has 296 signal pins on M5, 173 west of the
+clock over 88.8 um of edge and 122 east of it over 45.5 um.
 
 Planned and measured cell counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The plan's 26,000 cells a lane and 14,000 at the top were estimates before any synthesis.
-The lane came to 38,642 cells at synthesis at w = 14 (run lane-route-2), so w stays 14 and
-the lane's planned size is corrected to that count, which placement, the clock tree and hold
-repair take to 49,112 routed cells. The lane's outline was then set from its measured cell
-area at 53% (84.672 x 180 um), and the top's from the lanes, the spine and the port strip.
-The top came to about 6,200 cells at synthesis before the port strip and 10,390 with it
-(run top-strip-1); its planned size is corrected to 10,390. The sign-off limits on cell counts
-(52,000 a lane, 28,000 at the top) hold both.
+The plan's 26,000 cells a lane and 14,000 at the top were estimates before any synthesis. The
+lane came to 38,642 cells at synthesis at w = 14 (run lane-route-2), so w stays 14 and the
+lane's planned size is corrected to that count, which placement, the clock tree and hold repair
+take to 45,517 routed cells with taps (run lane-wide-2). The lane's outline was then set from
+its measured cell area at 53%, first as 84.672 x 180 um and then, at about the same area, turned
+into the wide 180.036 x 84.51 um outline so that the strip-to-spine crossing spans a lane's
+short side. The top's outline follows from the lanes, the spine and the port strip. The top came
+to about 6,200 cells at synthesis before the port strip and 10,390 with it (run top-strip-1);
+its planned size is corrected to 10,390. The sign-off limits on cell counts (52,000 a lane,
+28,000 at the top) hold both.
 
 Latency margin
 ~~~~~~~~~~~~~~
@@ -921,28 +1128,37 @@ Clock insertion and skew
      - ``core_clk``
      - ``axi_clk``
    * - insertion, port to any register or macro pin
-     - 600 ps: top 259, lane 261, derate and margin 80
+     - 600 ps: the lane's part as routed, 80 for derate and margin, the top's part the rest
      - 700 ps
    * - skew across the whole array, flat
      - 100 ps: inside a lane 40, lane to lane 30, spine and strip sinks against the lanes 30
      - 100 ps
 
-A lane tree runs from its spine-edge pin to sinks up to 180 um away through the stage-group
-clock gates. The routed lane measures 261 ps from its clock pin to its latest sink at SS (run
-lane-route-2), and we take that as the lane's part. With 80 ps kept for derate and margin, the
-top's part is ``600 - 80 - 261 = 259`` ps, from the ``clk`` port to a lane's clock pin. The
-farthest lane pin, lane 0's, is about 370 um of trunk from the corner, and the strip leaves that
-distance unchanged, because it lies below the south lanes. The first routed top measured 230 ps
-to the lane clock pins (run top-route-1), 29 ps inside the 259 ps. The derate on
-``259 + 261 = 520`` ps is 26 ps, which leaves 54 ps of the 80 ps as margin.
+A lane tree runs from the clock pin at the middle of the lane's spine edge through the
+stage-group clock gates to sinks at most about 172 um away, 89 um along the edge and 83 um down
+to the far corners of the bank row. The lane's part of the budget is its routed insertion, from
+the clock pin to its latest sink at SS. With 80 ps kept for derate and margin, the top's part,
+from the ``clk`` port to a lane's clock pin, is ``600 - 80`` ps less the lane's part. The
+wide lane measures 240 ps (the later edge of its slow view, run lane-wide-2), so the top's part
+is 280 ps. Release 1.0's tall lane measured 261 ps, with sinks up to about 222 um from its pin,
+which left the top 259 ps. The derate on the two parts together, 5% of 520 ps, is 26 ps at most, which leaves at least 54 ps of
+the 80 ps as margin whatever the split.
+
+Every lane clock pin is about the same length of trunk from the corner. The trunk drops about
+102 um down the east channel and runs about 190 um west along the spine to the split point, the
+column's tap stands 96 um further east or west, and a lane's pin is 18 um from the spine's
+middle, about 406 um in all. The split point is halfway between the columns' pins, so the two
+columns are balanced by position, and the lane-to-lane skew is left to the routing of the taps.
 
 The top's registers in the spine and in the strip are delayed to arrive with the lanes' flops,
 at the lanes' pin arrival plus the lane's insertion, so they stay inside the same 600 ps. The
-strip's middle is about 500 um of trunk from the corner and its ends up to 95 um further. At the
-first pass's rate of about 0.6 ps/um even the far end, about 360 ps, arrives ahead of that
-target, so the strip's arrival is set by added delay at the root of its tree rather than by the
-length of its leg. The measured insertion and skew will come from the project's insertion and
-skew script on the flat final layout.
+spine's register tree starts at the split point and reaches about 186 um to either end of the
+spine. The strip's middle is about 400 um of trunk from the corner (about 107 um of leg below
+the split point) and its ends up to about 195 um further. At the first pass's rate of about
+0.6 ps/um even the far end, about 355 ps, arrives ahead of that target, so the strip's arrival
+is set by added delay at the root of its tree rather than by the length of its leg. The
+measured insertion and skew come from the project's insertion and skew script on the flat final
+layout (``make check-flat-clock``).
 
 IR drop
 ~~~~~~~
