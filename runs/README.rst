@@ -273,6 +273,17 @@ detailed router's count. Area is standard-cell area without macros.
      - 0
      - 49,112
      - 5,943
+   * - top-wide-1
+     - beguine_tpa
+     - working tree on 5150f60, wide lanes, west macro group mirrored
+     - detailed route stopped at 430 markers after 10 iterations, all over macro 0
+     - +4.3 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0
+     - not converged
+     - 
+     - 
 
 Records
 -------
@@ -326,3 +337,9 @@ Records
   of the pairs' spine cells, neither of which converges in detailed routing.
 * `release-1.0 <release-1.0.rst>`_: release 1.0 from a clean clone, its durations and
   verdicts, and the check that it reproduces lane-route-2 and top-strip-8 bit for bit.
+* `lane-wide-1 <lane-wide-1.rst>`_: the lane in the wide outline as a placed and routed
+  trial, and the VSS drop in a bank pin channel that it showed.
+* `lane-wide-2 <lane-wide-2.rst>`_: the wide lane routed and signed off, with the hold margin
+  set from the paths that need it.
+* `top-wide-1 <top-wide-1.rst>`_: the top around the wide lanes to detailed routing, where
+  the west macro group's pin channel, reached only over macro 0, stalled the router.
