@@ -336,3 +336,25 @@ Bench runs are named by their plusargs.
      - medium
      - The second set runs over the whole core, the channels included.
      - the ir check of the lane's sign-off, 0.372% on VDD and 0.399% on VSS (run lane-wide-2)
+   * - R31
+     - The west egress buffer group had its pin channel between its first and second macros,
+       so the nets of all three macros reached their pins only over macro 0, where M6 alone
+       runs east-west between the spine's supply straps. Detailed routing stalled at 430
+       markers, every one over that macro (run top-wide-1).
+     - high
+     - Both groups are laid out alike, west to east: a macro facing the open spine, one back
+       to back with it, and a third facing that one across the channel. The core's M5
+       keep-out band follows each macro's actual pin side.
+     - detailed routing of the top, converged with no marker after 17 iterations, and the
+       routing check of its sign-off (run top-wide-2)
+   * - R32
+     - In the wide outline the spine's bottom row touches the south lanes' grid halo, and over
+       the span read its bottom rail has no via to the top's M5 straps. The crossing's sending
+       buffers stand in that row, and the VDD drop there reached 4.52% against the top's
+       1.8%. A wide lane also has about 15 M6 supply pins a net against 33 in the tall lane,
+       so each via array at a lane crossing carries about twice the current, and every lane
+       node drops 15 to 17 mV (run top-wide-2).
+     - high
+     - Open. The rail must be tied into the grid and the lane crossings given more supply
+       pins or cuts, and the top routed again.
+     - the ir check of the top's sign-off

@@ -284,6 +284,17 @@ detailed router's count. Area is standard-cell area without macros.
      - not converged
      - 
      - 
+   * - top-wide-2
+     - beguine_tpa
+     - f42e986 (LANE_PIN_LIMIT 262, not binding)
+     - finish, GDS, whole sign-off: FAIL on ir (4.52% VDD), hold at FF (12 endpoints), clock slew at TT (39 pins); slew open (5 pins over)
+     - +29.4 (sign-off)
+     - 0
+     - -14.9 (FF, sign-off)
+     - 0
+     - 0 after 17 iterations
+     - 18,305
+     - 2,717
 
 Records
 -------
@@ -343,3 +354,6 @@ Records
   set from the paths that need it.
 * `top-wide-1 <top-wide-1.rst>`_: the top around the wide lanes to detailed routing, where
   the west macro group's pin channel, reached only over macro 0, stalled the router.
+* `top-wide-2 <top-wide-2.rst>`_: the top around the wide lanes routed with no marker and
+  signed off with 5 slew pins over, against 241 in release 1.0, and the IR, hold and clock
+  slew misses that this layout adds.

@@ -43,9 +43,9 @@ come from the run's report.
    * - hold buffers
      - 7,205 (lane-route-2 quotes about 8,000)
      - 3,796
-   * - standard cells (SLVT share script)
-     - 49,112 with taps
-     - 43,433, SLVT 23.7%
+   * - standard cells with taps (without, from the SLVT share script)
+     - 49,112
+     - 45,517 (43,433, SLVT 23.7%)
    * - cell area (sign-off)
      - 5,942.7 um^2
      - 5,652.2 um^2
