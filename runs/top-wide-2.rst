@@ -94,7 +94,11 @@ Still to do
 
 The next attempt needs the spine's bottom-row rail tied into the grid, more supply pins or
 vias at each lane crossing, an earlier clock at the egress field registers, and the five slew
-pins buffered. None of these was run here.
+pins buffered. One probe was run for the first: a floorplan-only trial with the lanes' grid
+halo cut from 1 um to 0.5 um in y (``pdn.tcl``, not committed) gives the spine's bottom and
+top rails the same 175 via stacks as every other full-width rail, with the M5 straps ending
+1.06 um above the south lanes' pin edge. Neither its IR nor its effect on routing at the lane
+pins was run.
 
 Other checks
 ------------
