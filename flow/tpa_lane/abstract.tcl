@@ -129,7 +129,53 @@ if {[lsort $replaced] ne {M1 M2 M3 M4 M5 M6}} {
   utl::error FLW 772 "expected one obstruction on each of M1 to M6 in $lef, found [lsort $replaced]"
 }
 
+# supply pins in pieces
+# The top's IR solver draws a block's current from the centre of each of its supply pin
+# rectangles. Written as whole 178 um straps, each lane drew all its current at its centre
+# line, through the one M7 pair there, and the top read 15 mV at every lane (run top-wide-2).
+# Each strap is therefore cut halfway between the top's M7 pairs, so the lane draws its current
+# at every crossing, as its cells do across the whole width. The pair layout repeats
+# flow/beguine_tpa/pdn.tcl and scripts/lane_sources.py.
+set m7_pairs 15
+set m7_edge 4.4
+set width [expr {[$die dx] / double($dbu)}]
+set m7_pitch [expr {round(($width - 2 * $m7_edge) / ($m7_pairs - 1) / 0.064) * 0.064}]
+set cuts {}
+for {set gap 1} {$gap < $m7_pairs} {incr gap} {
+  lappend cuts [expr {$width / 2 + ($gap - $m7_pairs / 2.0) * $m7_pitch}]
+}
+
+set pieces {}
+set pin ""
+set layer ""
+set split 0
+foreach line $merged {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+  } elseif {[regexp {^\s*(OBS|END\s+\S+)\s*$} $line]} {
+    set pin ""
+  } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+  } elseif {$pin in {VDD VSS} && $layer eq "M6"
+            && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent left bottom right top]} {
+    set start $left
+    foreach cut [concat $cuts $right] {
+      if {$cut <= $start || $cut > $right} {
+        continue
+      }
+      lappend pieces [format "%sRECT  %.3f %s %.3f %s ;" $indent $start $bottom $cut $top]
+      set start $cut
+    }
+    incr split
+    continue
+  }
+  lappend pieces $line
+}
+if {$split == 0} {
+  utl::error FLW 775 "no M6 supply pin rectangles to cut in $lef"
+}
+set merged $pieces
+
 set file [open $lef w]
 puts -nonewline $file [join $merged "\n"]
 close $file
 utl::info FLW 773 "obstruction of $lef: M1 to M5 over the whole die, M6 in [llength $m6_shapes] shapes"
+utl::info FLW 776 "$split M6 supply straps cut into [expr {[llength $cuts] + 1}] pieces each"
