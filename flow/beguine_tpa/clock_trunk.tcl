@@ -142,6 +142,72 @@ proc move_all_stranded {block} {
 }
 puts $report [format "%d tree buffers moved from the channels into the spine" [move_all_stranded $block]]
 
+# wide leaves
+# The tree builder clusters the spine's registers in a band only a few rows high, and some of
+# its leaf nets ran up to 158 um along it. Their far registers saw up to 95 ps of clock slew at
+# TT (run top-wide-2). A leaf whose loads span more than LEAF_SPAN in x is cut by x into
+# groups of equal size, each with a buffer of the leaf's own kind at its centre, fed from the
+# leaf's input net.
+proc split_wide_leaves {block limit} {
+  set limit [ord::microns_to_dbu $limit]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]] || [$inst getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set output [[$inst getFirstOutput] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads [list [lindex [center [[$iterm getInst] getBBox]] 0] $iterm]
+      }
+    }
+    set loads [lsort -real -index 0 $loads]
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set span [ord::microns_to_dbu [expr {[lindex $loads end 0] - [lindex $loads 0 0]}]]
+    if {$span <= $limit} {
+      continue
+    }
+    set groups [expr {min([llength $loads], int(ceil(double($span) / $limit)))}]
+    set input [[$inst findITerm A] getNet]
+    set size [expr {double([llength $loads]) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {int(round($group * $size))}] [expr {int(round(($group + 1) * $size)) - 1}]]
+      set x 0.0
+      set y 0.0
+      foreach member $members {
+        lassign [center [[[lindex $member 1] getInst] getBBox]] load_x load_y
+        set x [expr {$x + $load_x / [llength $members]}]
+        set y [expr {$y + $load_y / [llength $members]}]
+      }
+      if {$group == 0} {
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        continue
+      }
+      set name "[$inst getName]_split_$group"
+      set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      $buffer setSourceType TIMING
+      [$buffer findITerm A] connect $input
+      [$buffer getFirstOutput] connect $net
+      $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $buffer setPlacementStatus PLACED
+      foreach member $members {
+        set iterm [lindex $member 1]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr added
+    }
+  }
+  return $added
+}
+puts $report [format "%d leaf buffers added to split leaves wider than %s um" \
+  [split_wide_leaves $block $::env(LEAF_SPAN)] $::env(LEAF_SPAN)]
+
 # trunk geometry
 # The trunk runs from the clk pin down the middle of the east channel to the middle of the
 # spine, then west along the spine to the point halfway between the two lane columns' clock

@@ -158,7 +158,176 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 utl::info FLW 943 "$swaps cells swapped"
 
-# what is left
+# stronger drivers and delay buffers
+# What the swaps leave is mended with cells that need a new route: a slew pin's driver, if it
+# is a buffer or an inverter, steps up in drive strength, and a hold endpoint that no swap
+# mends gets delay buffers in front of its pin. In run top-wide-2 the swaps left five slew
+# pins, driven by INVx1 and BUFx2 over 100 um, and twelve egress field scan inputs that
+# missed hold at FF by up to 14.9 ps, with only RVT cells left on their paths. The new cells
+# are legalized with every other cell locked, and the die is routed again (see below). Detailed
+# routing takes about as long as the detailed route stage, so this part runs only when
+# something is left to mend.
+# With ECO_REROUTE = 0 it is left out, and what the swaps leave is only reported.
+set ladders {
+  {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+}
+
+proc stronger {master} {
+  if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $master -> base flavor]} {
+    return ""
+  }
+  foreach ladder $::ladders {
+    set step [lsearch -exact $ladder $base]
+    if {$step >= 0 && $step < [llength $ladder] - 1} {
+      return "[lindex $ladder [expr {$step + 1}]]_ASAP7_75t_$flavor"
+    }
+  }
+  return ""
+}
+
+proc center {box} {
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set slew_left [llength [slew_violators]]
+set hold_left [llength [hold_ends 0]]
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) == 1}]
+if {$slew_left == 0 && $hold_left == 0} {
+  utl::info FLW 952 "No slew pin or hold miss left after the swaps, so no cell moves and no net is routed again"
+} elseif {!$reroute} {
+  utl::warn FLW 955 "$slew_left slew pins and $hold_left hold endpoints left after the swaps;\
+    with ECO_REROUTE off no cell moves"
+  foreach pin [slew_violators] {
+    if {[catch {format %.1f [get_property [get_pins $pin] slew_max]} slew]} {
+      set slew "(not read: $slew)"
+    }
+    utl::warn FLW 956 "Slew still over at $pin: $slew ps"
+  }
+} else {
+  remove_fillers
+  global_route -start_incremental
+  set existing {}
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
+  set resized {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set round_sizes 0
+    set round_cells {}
+    foreach pin [slew_violators] {
+      set cell [slew_driver $pin]
+      if {$cell eq "" || [dict exists $round_cells [get_full_name $cell]]} {
+        continue
+      }
+      set name [get_full_name $cell]
+      dict set round_cells $name 1
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set twin [stronger $master]
+      if {$twin eq "" || [$db findMaster $twin] eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set slew_before [get_property [get_pins $pin] slew_max]
+      replace_cell $name $twin
+      set slew_after [get_property [get_pins $pin] slew_max]
+      if {$slew_after >= $slew_before} {
+        replace_cell $name $master
+        continue
+      }
+      dict set resized $name 1
+      incr round_sizes
+      utl::info FLW 948 "$name $master to $twin: slew at $pin\
+        [format %.1f $slew_before] to [format %.1f $slew_after] ps"
+    }
+    if {$round_sizes == 0} {
+      break
+    }
+  }
+
+  set delay_cell [lindex [get_lib_cells $::env(ECO_DELAY_CELL)] 0]
+  set added {}
+  set endpoints [lmap end [hold_ends $margin] {[$end vertex] pin}]
+  foreach endpoint $endpoints {
+    set endpoint_name [get_full_name $endpoint]
+    set endpoint_inst [sta::sta_to_db_inst [$endpoint instance]]
+    lassign [center [$endpoint_inst getBBox]] x y
+    for {set count 0} {$count < 4} {incr count} {
+      set hold_before [get_property $endpoint slack_min]
+      if {$hold_before >= $margin} {
+        break
+      }
+      set net [get_nets -of_objects $endpoint]
+      set index [llength $added]
+      insert_buffer -buffer_cell $delay_cell -net $net -load_pins $endpoint \
+        -location [list $x $y] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+      lappend added $endpoint_name
+      set hold_after [get_property $endpoint slack_min]
+      utl::info FLW 949 "eco_hold_$index at $endpoint_name:\
+        hold [format %.2f $hold_before] to [format %.2f $hold_after] ps"
+    }
+  }
+  utl::info FLW 950 "[dict size $resized] drivers resized and [llength $added] delay buffers added"
+
+  # legalize the new and resized cells alone
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized [$inst getName]]
+        && [dict exists $existing [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # routing again
+  # The global routes of the new and changed nets are made incrementally, so every other net
+  # keeps its guides. The detailed router then starts again from those guides with no wire
+  # left, as in the detailed route stage, since its incremental mode failed here: with only
+  # the nets of the new cells and their neighbours unrouted, it stopped with DRT-1231 on scan
+  # enable pins of flops 14 um and 27 um from any new cell, and after three attempts 271
+  # spacing markers on M1 and M2 stayed through 40 iterations (trial on run top-wide-3).
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]] || [dict exists $resized [$inst getName]]} {
+      lappend changed $inst
+    }
+  }
+  global_route -end_incremental
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  utl::info FLW 951 "[llength $changed] new or resized cells; the wires of $unrouted nets removed\
+    and routed again from their guides"
+  # the detailed route stage's arguments
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route {*}$route_args
+  if {![design_is_routed]} {
+    utl::error FLW 953 "the ECO's detailed route left nets unrouted"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+
+# what is left, on the parasitics read at the start; new and rerouted nets have none
 foreach end [hold_ends 0] {
   utl::warn FLW 944 "Hold still missed at [get_full_name [[$end vertex] pin]]:\
     [format %.2f [sta::time_sta_ui [$end slack]]] ps"

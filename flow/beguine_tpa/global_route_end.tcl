@@ -19,6 +19,14 @@
 set_multicycle_path -setup 2 -from [get_ports $::env(SCAN_ENABLE_PORT)] -to [get_clocks core_clk]
 set_multicycle_path -hold 1 -from [get_ports $::env(SCAN_ENABLE_PORT)] -to [get_clocks core_clk]
 
+# egress field registers
+# The egress field registers hang on the latest gated branch of the core tree, and their scan
+# inputs come from registers on the early spine tree. In run top-wide-2 those paths met hold at
+# FF by 5 ps on the global routes and missed it by up to 14.9 ps once routed, with only RVT
+# cells left for the ECO to swap. Their clock pins get 20 ps more hold uncertainty here, so
+# that this repair leaves room for the routes. The sign-off constraints are unchanged.
+set_clock_uncertainty -hold 20 [get_pins -hierarchical u_egress/egress_fields*/CLK]
+
 # Hold repair stops after CLOSING_REPAIR_ITERATIONS. A few macro inputs that it cannot mend
 # (-67 ps at u_egress/g_macro[3] on the first try) otherwise kept it going for more than an
 # hour; what is left shows in the report below and in sign-off.

@@ -171,11 +171,12 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # lanes, fed where the M7 straps cross their M6 pins
-# The drop at a lane is read where its M6 pins meet the lane's centre line, next to the
-# nearest crossing, so most of each pin's current passes one via array. The full 0.08 um cut
-# pitch gives that array 21 cuts.
-set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
-  $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+# The lane's abstract gives each M6 pin in pieces, one for each M7 pair, so the lane draws its
+# current at every crossing. The full 0.08 um cut pitch gives each crossing 21 cuts.
+# The grid's halo is 0.5 um above and below a lane. With the 1 um row halo, the core's M5
+# straps stopped short of the spine's first and last rails, which kept half their via stacks
+# and dropped 4.5% at the spine's bottom row (run top-wide-2).
+set halo [list $::env(MACRO_ROWS_HALO_X) 0.5 $::env(MACRO_ROWS_HALO_X) 0.5]
 define_pdn_grid -macro -cells tpa_lane -name lane -voltage_domains CORE -halo $halo
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.08
 

@@ -30,6 +30,9 @@ export STRIP_CLOCK_LEAD = 20
 # stop at 252 ps on that estimate.
 export LANE_PIN_LIMIT = 252
 
+# A leaf of the tree builder whose registers span more than this in x is split (clock slew).
+export LEAF_SPAN = 60
+
 # Trunk buffers stand at most 75 um apart on M5. Closer ones, or BUFx24, only lengthened the
 # trunk to the lanes.
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
@@ -48,6 +51,10 @@ export MACRO_CLOCK_LEAD = 30
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_end.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Repair aims 10% under the slew limit. With no margin, five nets that met it on
+# the global routes came out up to 4% over it once routed (run top-wide-2).
+export SLEW_MARGIN = 10
 export CLOSING_REPAIR_ITERATIONS = 300
 
 # Detailed route
@@ -60,6 +67,12 @@ export DETAILED_ROUTE_END_ITERATION = 40
 # 3,074 buffers), most of them for paths that met hold already, and at 10 ps it ran out on
 # the 900 stream inputs, which meet hold by about 8 ps at the strip.
 export HOLD_SLACK_MARGIN = 5
+
+# The ECO's delay buffer for hold endpoints that no cell swap can mend
+export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
+# With 1, what the ECO's swaps leave gets stronger drivers and delay buffers, and the die is
+# routed again from its guides (eco.tcl). With 0 it is only reported.
+export ECO_REROUTE = 1
 
 # The 900 stream inputs meet a flop within a few um of their pins with no minimum input delay,
 # so hold repair needs about 4,400 buffers, just over the resizer's default cap of 20% of the
