@@ -355,6 +355,43 @@ Bench runs are named by their plusargs.
        so each via array at a lane crossing carries about twice the current, and every lane
        node drops 15 to 17 mV (run top-wide-2).
      - high
-     - Open. The rail must be tied into the grid and the lane crossings given more supply
-       pins or cuts, and the top routed again.
-     - the ir check of the top's sign-off
+     - The lanes' grid halo is 0.5 um above and below a lane, so the core's M5 straps reach
+       the spine's edge rails and every full-width rail has the same via stacks. The second
+       figure is how the top's IR run reads a block: it draws the block's current from the
+       centre of each supply pin rectangle, so a whole 178 um strap put all of a lane's
+       current on the one M7 pair over its centre line. The lane's abstract now gives each M6
+       strap as 15 pieces, cut halfway between the M7 pairs, so the lane draws its current at
+       every crossing, as the lane's own IR run assumes. The lane's layout is unchanged.
+     - the ir check of the top's sign-off (run top-wide-3); on the global routes of that run,
+       the same check's script read 1.34% VDD and 1.31% VSS, with about 2 mV at every lane
+   * - R33
+     - The tree builder's clusters in the spine, a band a few rows high, strung single leaves
+       up to 158 um along it. The far registers of two such leaves (ingress data and egress
+       fields) saw up to 95.3 ps of clock slew at TT against 60 ps (run top-wide-2).
+     - medium
+     - After the tree is built, every leaf whose loads span more than 60 um across is cut by
+       position into groups, each with a buffer of the leaf's kind at its centre.
+     - the clocks check of the top's sign-off (run top-wide-3)
+   * - R34
+     - The egress field registers hang on the latest gated branch of the core tree, and their
+       scan inputs come from registers on the early spine tree. Those paths met hold at FF by
+       5 ps on the global routes and missed it by up to 14.9 ps once routed, and the ECO, which
+       only swaps cells to their slower twins, found only RVT cells left on them (run
+       top-wide-2).
+     - medium
+     - The flow's closing repair on the global routes gives those registers' clock pins 20 ps
+       more hold uncertainty, in the flow only. What the ECO's swaps still leave gets delay
+       buffers in front of its pin, or a stronger driver for a slew pin, and the die is then
+       routed again from its global routes. Routing only the touched nets again stopped the
+       router with DRT-1231 on pins that no change reached.
+     - the slack and electrical checks of the top's sign-off in every mode, and flat timing at
+       FF (run top-wide-3)
+   * - R35
+     - A scan output's port buffer is placed beside the last register of its chain, so
+       ``scan_out[8]`` is driven from the middle of the spine over 187 um to its pin on the
+       west edge. Its BUFx2 met the slew limit with the 10% margin on the global routes and
+       reached 325.2 ps against 320 ps once routed (run top-wide-3).
+     - low
+     - The ECO steps such a driver up (BUFx3, 216.3 ps). The port buffers are not placed at
+       their pins, so the same can recur on another chain after a placement change.
+     - the electrical check of the top's sign-off (run top-wide-3)

@@ -617,6 +617,11 @@ the mean that the port budgets count from, which gives the stream inputs their h
 egress buffer macro clock pin has a separate buffer, fed from the register tree so that the
 pin leads the registers by 30 ps, for the macros' 50 ps hold time.
 
+The spine's registers stand in a band a few rows high, and the tree builder's clusters there
+can string one leaf along much of it. A leaf whose registers span more than 60 um across is
+split by position into groups, each with a buffer of the leaf's kind at its centre, which keeps
+the clock slew at the far registers under the 60 ps limit at TT.
+
 ``axil_clk`` enters on the west edge with the AXI4-Lite port. The crossing registers sit at the
 west end of the spine, which the core's register tree reaches last, so the AXI4-Lite tree is
 delayed to match the core tree there. This is why it gets the longer insertion budget. Clock
@@ -1027,7 +1032,9 @@ height of the die, so the strip has its straps at the same x as the lanes and it
 between them. One more pair runs down the middle of each channel.
 
 In the spine, the channels and the strip, M5 and M6 run at a 2.7 um pitch, and the lanes'
-obstructions keep both out of the lanes. The egress buffer macros reach the grid only through
+obstructions keep both out of the lanes. The lanes' grid halo is 0.5 um above and below a lane,
+so the M5 straps reach the spine's first and last rails and every full-width rail has the same
+via stacks. The egress buffer macros reach the grid only through
 M4 bars across the macro, VDD and VSS alternating every 0.768 um. Each macro therefore gets M5
 pairs of its own every 2.16 um, with a via on every bar they cross, from 0.84 um inside its pin
 edge. The core's M5 straps are kept out of the macros' pin-side halo, where every M4 track is a
@@ -1053,6 +1060,11 @@ Two rules tie the lane's IR run to the top:
 * The lane's IR run takes its supply sources only at the crossings of those M7 straps with the
   lane's M6 pins, 15 by 16 for each net. The drop along M6 between two M7 straps is then counted
   in the lane's share, and neither level leaves it out.
+* The lane's abstract gives each M6 supply strap as 15 pieces, cut halfway between the M7
+  pairs. The top's IR run draws a block's current from the centre of each of its pin
+  rectangles, so whole straps would put all of a lane's current on the one pair over its
+  centre line. In pieces, the lane draws its current at every crossing, as the lane's own run
+  assumes.
 
 Test
 ----

@@ -21,10 +21,14 @@ step() {
 }
 
 # A whole run signs off only on PASS. OPEN means every miss is on the pending list.
+# SIGNOFF_RECORD=1 writes the figures of both whole runs into runs/signoff.csv.
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+
 signoff_step() {
   local name=$1
   shift
-  step "$name" signoff run "$@" -j 4
+  step "$name" signoff run "$@" "${record[@]}"
   local verdict
   verdict=$(grep -E '^SIGNOFF ' "$out/$name.log" | tail -n 1)
   echo "$verdict"
@@ -35,17 +39,21 @@ signoff_step() {
 }
 
 # both levels side by side
-# The top is built on the committed lane views, so only its GDS merge waits for the lane.
-step lane-final make lane-final &
+# The top is built on the committed lane views, so only its GDS merge waits for the lane. The
+# lane's whole sign-off runs while the top is still routing, and it must end before the top's,
+# whose levels check reads its verdict.
+lane() {
+  step lane-final make lane-final || return 1
+  step lane-views make lane-views || return 1
+  signoff_step signoff-tpa_lane signoff/tpa_lane.toml --out build/signoff/tpa_lane -j 4
+  [ ${#failed[@]} -eq 0 ]
+}
+lane &
 lane_job=$!
 step top-eco make top-eco
-wait "$lane_job" || failed+=(lane-final)
-step lane-views make lane-views
+wait "$lane_job" || failed+=(lane)
 step top-final make top-final
-
-# whole sign-off, the lane first, since the top's levels check reads its verdict
-signoff_step signoff-tpa_lane signoff/tpa_lane.toml --out build/signoff/tpa_lane
-signoff_step signoff-beguine_tpa signoff/beguine_tpa.toml --out build/signoff/beguine_tpa
+signoff_step signoff-beguine_tpa signoff/beguine_tpa.toml --out build/signoff/beguine_tpa -j 8
 
 # our own checks on the final layout of both levels
 step fourstate make check-fourstate
