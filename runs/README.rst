@@ -295,6 +295,39 @@ detailed router's count. Area is standard-cell area without macros.
      - 0 after 17 iterations
      - 18,305
      - 2,717
+   * - top-wide-3 control
+     - beguine_tpa
+     - 31f4721 with the flow of 77aeb8e, less the 20 ps hold uncertainty at the egress fields
+     - detailed route stopped at 16 markers after 11 iterations (2 h 03 min)
+     - +9.19 (global route)
+     - 0
+     - +4.81 (global route)
+     - 0
+     - not converged
+     - 
+     - 
+   * - top-wide-3 swaps only
+     - beguine_tpa
+     - 77aeb8e with ``ECO_REROUTE = 0``
+     - finish, GDS, whole sign-off: OPEN on slew (1 pin, 325.2 ps) and record
+     - +19.2 (sign-off)
+     - 0
+     - +0.6 (FF, sign-off)
+     - 0
+     - 0 after 14 iterations
+     - 
+     - 
+   * - top-wide-3
+     - beguine_tpa
+     - 77aeb8e
+     - ECO with the die routed again, finish, GDS; whole sign-off cut off before drc, levels and record (every other check passed)
+     - +17.98 (ECO extraction)
+     - 0
+     - +2.5 (FF, ECO extraction)
+     - 0
+     - 0 after 11 iterations
+     - 
+     - 
 
 Records
 -------
@@ -357,3 +390,7 @@ Records
 * `top-wide-2 <top-wide-2.rst>`_: the top around the wide lanes routed with no marker and
   signed off with 5 slew pins over, against 241 in release 1.0, and the IR, hold and clock
   slew misses that this layout adds.
+* `top-wide-3 <top-wide-3.rst>`_: the grid halo and abstract pieces that take the top's IR
+  under its share, the wide clock leaves split, and the ECO that buffers what its swaps leave
+  and routes the die again from its global routes, after an incremental reroute stopped on
+  pins that no change reached.
