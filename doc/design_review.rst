@@ -241,14 +241,15 @@ Bench runs are named by their plusargs.
        one corridor, nor in top-strip-6 with the egress direction over the west lane only. On
        top-strip-3's routed wires a BUFx24 send still leaves 990.8 ps at the worst receiver,
        while a straight 190 um M7 wire with a BUFx16f send stays near 165 ps. The flow keeps
-       top-strip-3's crossing, which routes. Open after three attempts. With the macro row
+       top-strip-3's crossing, which routes. Open in release 1.0 after three attempts. With the macro row
        cleared (R25) a BUFx16f send and the lanes closed to M2 to M5 routed (top-strip-9) and
        left 188 receivers over, 139 of them on wires that run on M3 or M5 in the channels, but
        that layout missed hold at FF in flat timing by 7.8 ps (3.3 ps after a second ECO), so
        it was not kept. With each crossing pair also moved onto one column (top-strip-10), 80
        were left over, but the pairs' spine cells crowded the macro row into two routing
-       markers.
-     - the electrical check of the top's sign-off
+       markers. Closed in release 1.1, whose wide lanes (R27 to R29) put each crossing wire
+       on one straight M7 track over a lane's 84.5 um side, and no pin is over the limit.
+     - the electrical check of the top's sign-off (run release-1.1)
    * - R24
      - The crossing's spine rows take all nine full rows under the egress buffer macros, and
        the spine cells that stood there move up into the macros' 5.7 um pin gaps. In
@@ -256,15 +257,16 @@ Bench runs are named by their plusargs.
        detailed routing iterations 1,520 markers were left, almost all of them there
        (top-strip-3: 141).
      - high
-     - Open. With six rows, three full rows given back under the macros (top-strip-5), 1,014
+     - Open in release 1.0. With six rows, three full rows given back under the macros (top-strip-5), 1,014
        markers were left after five iterations and 717 after ten, nearly all on the egress
        buffer's own nets between the macros' pins and the rows under them. With the egress
        sends over the west lane and two rows of receivers under the macros (top-strip-6),
        1,548 were left after five iterations, 941 on M6 in the same row, since the egress
        data then runs west through it. The macro row is the limit either way: a crossing on
        straight M7 needs the egress buffer's output register and its sends clear of that row,
-       which the spine as drawn does not allow.
-     - detailed routing of the top, and the routing check of its sign-off
+       which the spine as drawn does not allow. Closed in release 1.1, whose spine keeps the
+       crossing columns clear of the two macro groups' spans (R28).
+     - detailed routing of the top, and the routing check of its sign-off (run release-1.1)
    * - R25
      - The egress buffer macros stood in index order, so lane 2's fields in macros 3 and 4
        were read out west, to their pins under the west column, over macro 2's pin edge. That
@@ -285,10 +287,12 @@ Bench runs are named by their plusargs.
        wires of top-strip-8 ran over 50 um on M3 or M5, ``crossing_wire_110`` for 187 um over
        lane 0's input banks.
      - medium
-     - Open. Closing M2 to M5 over the lanes to the global router, away from their pin edges,
+     - Open in release 1.0. Closing M2 to M5 over the lanes to the global router, away from their pin edges,
        moves those runs into the channels beside the lanes (top-strip-9), and lowering the
        channels' M3 and M5 capacity did not keep them out there (runs/top-strip-9.rst).
-     - the electrical check of the top's sign-off
+       Closed in release 1.1, whose lane abstract blocks M1 to M5 over the whole lane and M6
+       everywhere but its supply straps.
+     - the electrical check of the top's sign-off (run release-1.1)
    * - R27
      - Every signal pin of a ``fakeram_256x64`` (139 on M4) lies along one 42 um edge, the
        macro blocks M1 to M4 over its whole area, and it cannot be rotated. With the seven
@@ -362,8 +366,8 @@ Bench runs are named by their plusargs.
        current on the one M7 pair over its centre line. The lane's abstract now gives each M6
        strap as 15 pieces, cut halfway between the M7 pairs, so the lane draws its current at
        every crossing, as the lane's own IR run assumes. The lane's layout is unchanged.
-     - the ir check of the top's sign-off (run top-wide-3); on the global routes of that run,
-       the same check's script read 1.34% VDD and 1.31% VSS, with about 2 mV at every lane
+     - the ir check of the top's sign-off: 1.349% VDD and 1.336% VSS against 1.8% (run
+       release-1.1, the layout of top-wide-3)
    * - R33
      - The tree builder's clusters in the spine, a band a few rows high, strung single leaves
        up to 158 um along it. The far registers of two such leaves (ingress data and egress
@@ -371,7 +375,7 @@ Bench runs are named by their plusargs.
      - medium
      - After the tree is built, every leaf whose loads span more than 60 um across is cut by
        position into groups, each with a buffer of the leaf's kind at its centre.
-     - the clocks check of the top's sign-off (run top-wide-3)
+     - the clocks check of the top's sign-off (runs top-wide-3 and release-1.1)
    * - R34
      - The egress field registers hang on the latest gated branch of the core tree, and their
        scan inputs come from registers on the early spine tree. Those paths met hold at FF by
@@ -385,7 +389,7 @@ Bench runs are named by their plusargs.
        routed again from its global routes. Routing only the touched nets again stopped the
        router with DRT-1231 on pins that no change reached.
      - the slack and electrical checks of the top's sign-off in every mode, and flat timing at
-       FF (run top-wide-3)
+       FF (runs top-wide-3 and release-1.1)
    * - R35
      - A scan output's port buffer is placed beside the last register of its chain, so
        ``scan_out[8]`` is driven from the middle of the spine over 187 um to its pin on the
@@ -394,4 +398,4 @@ Bench runs are named by their plusargs.
      - low
      - The ECO steps such a driver up (BUFx3, 216.3 ps). The port buffers are not placed at
        their pins, so the same can recur on another chain after a placement change.
-     - the electrical check of the top's sign-off (run top-wide-3)
+     - the electrical check of the top's sign-off (runs top-wide-3 and release-1.1)

@@ -220,11 +220,10 @@ skew is taken over the same pins. In release 1.0, 259 ps of the 600 ps were the 
 from ``clk`` to the lanes' clock pins. Release 1.1's wide lane takes 240 ps inside, which
 leaves the top 280 ps (run lane-wide-2).
 
-The measured figures are from release 1.0 (run release-1.0), on the flat routed array at SS
-in functional mode (``make check-flat-clock``). That layout is not signed off (its crossing's
-slew misses), but every clock figure is within its limit.
+The measured figures are from release 1.1 (run release-1.1), on the flat routed array at SS
+in functional mode (``make check-flat-clock``), with the port skew from the top's sign-off.
 
-.. list-table:: Measured clock figures of release 1.0
+.. list-table:: Measured clock figures of release 1.1
    :header-rows: 1
 
    * - Figure
@@ -232,25 +231,31 @@ slew misses), but every clock figure is within its limit.
      - Measured at SS (ps)
    * - ``core_clk`` insertion, min
      - 
-     - 398.0
+     - 431.4
    * - ``core_clk`` insertion, max
      - 600
-     - 492.4
+     - 503.8
    * - ``core_clk`` skew
      - 100
-     - 94.4
+     - 72.5
    * - ``axi_clk`` insertion, min
      - 
-     - 513.4
+     - 514.5
    * - ``axi_clk`` insertion, max
      - 700
-     - 528.6
+     - 530.0
    * - ``axi_clk`` skew
      - 100
-     - 15.3
+     - 15.5
    * - lane clock pin arrival from ``clk`` (top part)
-     - 259
-     - 231.3 to 235.4
+     - 280
+     - 236.0 to 237.0
+   * - lane to lane, mean sink
+     - 30
+     - 1.2
+   * - port skew, ``core_clk`` and ``axi_clk``
+     - 50 and 100
+     - 28.5 and 8.6
 
 Resets
 ------
@@ -292,8 +297,8 @@ The array is timed and characterized at the three ASAP7 corners below.
      - timing sign-off (setup and hold)
 
 The power virus is the testbench's workload run, with random residues in all lanes and both
-streams saturated. In release 1.0 the sign-off's power check gave 278.9 mW on it at TT, of
-which 226.5 mW are the four lanes at 56.6 mW each from their own run. The IR runs count
+streams saturated. In release 1.1 the sign-off's power check gave 275.7 mW on it at TT, of
+which 224.0 mW are the four lanes at 56.0 mW each from their own run. The IR runs count
 every ``fakeram_256x64`` at 1.2 mW and every ``fakeregfile_64x64`` at 0.5 mW, 36.6 mW for the
 34 macros, and the logic at the workload's activity. The array's own drop, from the bumps down
 to the rails, must stay within 3% of the supply on each rail at 1.25 times the power-virus
@@ -314,9 +319,35 @@ pad's centre. The M8 and M9 straps form a uniform mesh (2 um straps, a VDD and a
 6 um), so a pad anywhere on the array covers straps of its net.
 
 The top's drop is analysed at these nominal bump positions and again with the whole grid moved
-by half a pitch (25 um) in x and y. In release 1.0 the top's static drop was 1.48% on VDD and
-1.21% on VSS at that die's nominal bump positions, and 1.17% on VDD and 1.21% on VSS with the
-grid moved (``make ir-shift``), against the top's share of 1.8% at the simulated power.
+by half a pitch (25 um) in x and y (``make ir-shift``). The lane's drop is analysed with its
+sources at the crossings of the top's M7 straps over it, and the two levels' drops add.
+
+.. list-table:: Static IR drop of release 1.1 at the simulated power
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Share
+   * - top, nominal bump map
+     - 1.349% (9.44 mV)
+     - 1.336% (9.35 mV)
+     - 1.8%
+   * - top, bumps moved by half a pitch
+     - 1.202%
+     - 1.165%
+     - 1.8%
+   * - lane
+     - 0.372% (2.60 mV)
+     - 0.399% (2.79 mV)
+     - 0.6%
+   * - both, at 1.25 times the power
+     - 2.15%
+     - 2.17%
+     - 3%
+
+The figures are estimates, since the macros' views are typical only. The worst top nodes lie
+on the egress buffer macros' supply pins in the spine (macro 4 for VDD, macro 3 for VSS).
 
 Test
 ----
@@ -398,7 +429,8 @@ joined, so chain ``8*l + c`` is chain c of lane l.
      - 5 to 7, from west to east along the strip
      - ``clk``
 
-The chain lengths are those of release 1.0, and the lane chains are the same in every lane.
+The chain lengths are those of release 1.1 (``make check-scan-top`` in run release-1.1), the
+same as in release 1.0, and the lane chains are the same in every lane.
 
 .. list-table:: Chain lengths
    :header-rows: 1
@@ -497,6 +529,10 @@ corner loaded. The Liberty views are timing models in functional mode, with the 
 undriven, on the flow's own extraction. The SS and FF SPEF come from the sign-off's extraction,
 so both levels must have been through a sign-off run before ``make handoff``. The SDC files need
 the sign-off command's SDC procedures (``at_mean_arrival``), which ``common.sdc`` reads first.
+
+The views of release 1.1 are those that ``make signoff`` wrote in run release-1.1, from a clean
+clone of commit bde1f31. Every figure in these notes comes from that run, unless another is
+named beside it.
 
 .. list-table::
    :header-rows: 1

@@ -320,14 +320,25 @@ detailed router's count. Area is standard-cell area without macros.
    * - top-wide-3
      - beguine_tpa
      - 77aeb8e
-     - ECO with the die routed again, finish, GDS; whole sign-off cut off before drc, levels and record (every other check passed)
+     - ECO with the die routed again, finish, GDS; whole sign-off cut off before drc, levels and record (every other check passed); signed off as release-1.1
      - +17.98 (ECO extraction)
      - 0
      - +2.5 (FF, ECO extraction)
      - 0
      - 0 after 11 iterations
-     - 
-     - 
+     - 18,724
+     - 2,768
+   * - release-1.1
+     - both levels
+     - bde1f31, clean clone
+     - ``SIGNOFF_RECORD=1 make signoff``: both levels to GDS, whole sign-off (SIGNOFF PASS at both, with their runs/signoff.csv rows), our own checks, hand-off; the layouts of lane-wide-2 and top-wide-3
+     - +18.0 (top, sign-off)
+     - 0
+     - +2.8 (FF, sign-off)
+     - 0
+     - 0 after 14 iterations, and 11 after the ECO
+     - 18,724
+     - 2,768
 
 Records
 -------
@@ -394,3 +405,6 @@ Records
   under its share, the wide clock leaves split, and the ECO that buffers what its swaps leave
   and routes the die again from its global routes, after an incremental reroute stopped on
   pins that no change reached.
+* `release-1.1 <release-1.1.rst>`_: release 1.1 from a clean clone, signed off at both levels,
+  its durations, figures and hand-off views, and what shows that it reproduces lane-wide-2 and
+  top-wide-3.

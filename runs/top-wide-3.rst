@@ -1,5 +1,5 @@
 top-wide-3: grid halo, wide leaves split, and an ECO that routes the die again
-============================================================================
+==============================================================================
 
 Commit 77aeb8e on the committed views of run lane-wide-2, with the lane abstract of commit
 31f4721, whose M6 supply straps are cut into 15 pieces. ``make top-final`` at TOP_CORES = 12
@@ -104,40 +104,45 @@ the machine running it was shut down passed: lock, placement, size, structure, d
 grid, crossings, parasitics, bench, electrical (25 of 25 items), slack (72 of 72), corners, rtl,
 power, routing, coverage, macros, ir, lvs, exceptions, clocks, constrained, sdc and gatesim. Its
 drc, levels and record checks had not finished, so it gave no verdict, no row in
-runs/signoff.csv and no report that survives. The release run rebuilds this layout and signs
-it off whole (runs/release-1.1.rst).
+runs/signoff.csv and no report that survives. The release run rebuilt this layout from a clean
+clone, and its whole sign-off passed (SIGNOFF PASS, 28 checks, runs/release-1.1.rst). The
+last column below gives that run's figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - top-wide-2
-     - top-wide-3 (final layout)
+     - swaps only
+     - final layout (release-1.1)
    * - slew at SS, pins over 320 ps
      - 5, worst 332 ps
-     - 0 (worst was 325.2 ps on the swaps-only layout)
+     - 1, 325.2 ps
+     - 0
    * - setup at SS
      - +29.4 ps
-     - +19.2 ps on the swaps-only layout, +17.98 ps by the ECO's own extraction
+     - +19.2 ps
+     - +18.0 ps
    * - hold at FF
      - -14.9 ps, 12 endpoints
-     - +0.6 ps on the swaps-only layout, +2.5 ps by the ECO's own extraction
+     - +0.6 ps
+     - +2.8 ps
    * - clock slew at TT
      - 95.3 ps, 39 pins over 60 ps
-     - 53.3 ps, worst ``u_egress/egress_fields[295]``
+     - 53.3 ps
+     - 52.7 ps, worst ``u_egress/egress_fields[295]``
    * - port skew at SS
      - 29.2 ps core, 8.6 ps AXI
      - 28.9 ps core, 8.7 ps AXI
+     - 28.5 ps core, 8.6 ps AXI
    * - static IR drop, VDD / VSS
      - 4.52 / 2.21%
+     - 
      - 1.349 / 1.336% (limit 1.8%)
    * - drc
      - pass
-     - pass on the swaps-only layout, not finished on the final one
-
-The skew figure in the clocks check is 66.7 ps. The IR figures come from the final layout's ir
-check, and the clock and port figures from the swaps-only run, since the reroute moved no clock
-cell.
+     - pass
+     - pass
 
 Other checks
 ------------
@@ -153,5 +158,11 @@ On the final layout:
   run 512.
 
 ``make check-flat-clock``, ``make -k check-flat-timing`` and ``make ir-shift`` were not run on
-this layout before the machine was lost. The layout picture is ``beguine_tpa_final_6.png`` and
+this layout before the machine was lost. The release run made them on the same layout, and all
+pass. Flat core insertion is 431.4 to 503.8 ps, so the flat skew is 72.5 ps against 94.4 ps in
+release 1.0 and 99.4 ps in top-wide-2. The latest sinks are now the spine's ingress data
+registers (503.8 ps) and the earliest the ingress control and address registers of lane 3
+(431.4 ps). The lanes' own sinks lie between, at 436.6 to 475.8 ps. The egress field registers,
+the latest sinks of top-wide-2, are no longer at either end. Which of this run's changes moved
+them was not traced. The layout picture is ``beguine_tpa_final_6.png`` and
 the IR map ``beguine_tpa_ir_6.png`` (VDD 9.44 mV on the left, VSS 9.35 mV on the right).

@@ -65,6 +65,7 @@ step flat-timing make -k check-flat-timing
 step flat-clock make check-flat-clock
 step slvt make check-slvt
 step ir-maps make ir-maps
+step ir-shift make ir-shift
 
 step handoff make handoff
 
