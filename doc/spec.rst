@@ -1152,9 +1152,9 @@ to the far corners of the bank row. The lane's part of the budget is its routed 
 the clock pin to its latest sink at SS. With 80 ps kept for derate and margin, the top's part,
 from the ``clk`` port to a lane's clock pin, is ``600 - 80`` ps less the lane's part. The
 wide lane measures 240 ps (the later edge of its slow view, run lane-wide-2), so the top's part
-is 280 ps. Release 1.0's tall lane measured 261 ps, with sinks up to about 222 um from its pin,
-which left the top 259 ps. The derate on the two parts together, 5% of 520 ps, is 26 ps at most, which leaves at least 54 ps of
-the 80 ps as margin whatever the split.
+is 280 ps. The derate on the two parts together, 5% of 520 ps, is 26 ps at most, which leaves
+at least 54 ps of the 80 ps as margin whatever the split. On the routed array the top's part is
+237.0 ps and the latest sink 503.8 ps (run release-1.1).
 
 Every lane clock pin is about the same length of trunk from the corner. The trunk drops about
 102 um down the east channel and runs about 190 um west along the spine to the split point, the
