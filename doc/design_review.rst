@@ -410,11 +410,11 @@ Bench runs are named by their plusargs.
        top-bumps-1).
      - high
      - The array requires a checkerboard at 50 um pitch, which the integration notes state and
-       the bump source script writes. The egress buffer macros, the worst nodes, get M7 pairs
-       every 2.4 um over them, so their M6 straps are fed from M8 without carrying the
+       the bump source script writes. The egress buffer macros, the worst nodes, get two M7
+       pairs over each, 4.8 um apart, so their M6 straps are fed from M8 without carrying the
        current sideways to the lane-column pairs 12.2 um apart.
      - the ir check of the top's sign-off at the nominal map and ``make ir-shift`` (runs
-       top-bumps-1 and top-bumps-2)
+       top-bumps-1 and top-bumps-3)
    * - R37
      - Every sign-off mode holds ``scan_en`` by case analysis, and the flat timing of the array
        reads the same mode files, so no path from ``scan_en`` was timed on the final layout.

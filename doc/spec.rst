@@ -1040,12 +1040,14 @@ pairs of its own every 2.16 um, with a via on every bar they cross, from 0.84 um
 edge. The core's M5 straps are kept out of the macros' pin-side halo, where every M4 track is a
 signal pin. Over each macro group, from one pitch before it to one pitch past it, M5 is doubled
 to 1.35 um, and the same straps cross the strip under the group. Each buffer macro also gets
-M7 pairs every 2.4 um over it, with vias down to the spine's M6 and up to M8. The macros and
-the clock buffers beside them are the densest load in the spine, and without these pairs the
-spine's 0.288 um M6 straps carry their current sideways to the lane-column M7 pairs, 12.2 um
-apart. The crossing columns keep clear of the macro groups, so the pairs take no crossing
-track. M8 and M9 are uniform meshes of 2 um straps, a VDD and a VSS strap every 6 um, over the
-whole die. The M6 to M7 vias use a cut pitch of 0.08 um and the M8 to M9 vias one of 0.114 um.
+two M7 pairs over it, 4.8 um apart, with vias down to the spine's M6 and up to M8. The macros
+and the clock buffers beside them are the densest load in the spine, and without these pairs
+the spine's 0.288 um M6 straps carry their current sideways to the lane-column M7 pairs,
+12.2 um apart. Pairs every 2.4 um lower the drop by at most 0.03% and take nearly twice the
+M7 tracks and M6 to M7 via arrays over the macros. The crossing columns keep clear of the
+macro groups, so the pairs take no crossing track. M8 and M9 are uniform meshes of 2 um
+straps, a VDD and a VSS strap every 6 um, over the whole die. The M6 to M7 vias use a cut
+pitch of 0.08 um and the M8 to M9 vias one of 0.114 um.
 
 VDD and VSS bumps sit at 50 um pitch over the whole array in a checkerboard: every bump's four
 nearest neighbours are 50 um away and of the other net, and each net's own bumps are 70.7 um

@@ -364,12 +364,45 @@ detailed router's count. Area is standard-cell area without macros.
    * - top-bumps-2
      - beguine_tpa
      - ae5d79e
-     - detailed route; ECO, finish and sign-off not yet run
+     - detailed route; the ECO cut off with the session, never finished or signed off
      - +17.17 (global route)
      - 0
      - +4.19 (global route)
      - 0
      - 0 after 28 iterations
+     - 
+     - 
+   * - top-bumps-3
+     - tpa_lane
+     - b3cd4df, clean clone
+     - ``SIGNOFF_RECORD=1 make signoff``: lane to GDS and whole sign-off, SIGNOFF PASS, its runs/signoff.csv rows unchanged
+     - +29.1 (sign-off)
+     - 0
+     - +10.4 (FF, sign-off)
+     - 0
+     - 0
+     - 
+     - 
+   * - top-bumps-3
+     - beguine_tpa
+     - b3cd4df, clean clone
+     - the same run: detailed route and ECO; the ECO's route stopped at landing, not converging; no finish or sign-off
+     - +17.17 (global route)
+     - 0
+     - +4.19 (global route)
+     - 0
+     - 0 after 36 iterations; 13 after 27 iterations of the ECO's route
+     - 
+     - 
+   * - top-bumps-4
+     - beguine_tpa
+     - the head's flow with two M7 pairs a buffer macro
+     - global route
+     - +8.87 (global route)
+     - 0
+     - +4.71 (global route)
+     - 0
+     - 
      - 
      - 
 
@@ -445,4 +478,7 @@ Records
   pitch, where the top misses its IR share by 0.006% with the map moved, the M6 spreading at
   the egress buffer macros behind it, and the ``scan_en`` trees timed at the shift rate.
 * `top-bumps-2 <top-bumps-2.rst>`_: M7 pairs over the egress buffer macros, routed with no
-  marker, not yet finished or signed off.
+  marker, never finished or signed off.
+* `top-bumps-3 <top-bumps-3.rst>`_: make signoff with pairs every 2.4 um, where the lane
+  signs off and the top's routes crowd at the foot of the west macro group, the IR trials that
+  show two pairs are enough, and the two-pair flow at global route (top-bumps-4).

@@ -35,9 +35,8 @@ trials:
 With the lane's 0.372% and 0.399%, both levels at 1.25 times the power come to at most 2.45%
 on VDD against 3%. The worst nodes are still buffer macro pins (macros 2, 4 and 5).
 
-Not yet run
------------
+Not run
+-------
 
-The ECO was still running when these figures were taken. The finish, the whole sign-off of the
-top, ``make ir-shift`` on the final layout and our own checks have not run, so this layout is
-not signed off.
+The ECO was cut off with the session that ran it, so this layout was never finished or signed
+off. Run top-bumps-3 builds the same flow again from a clean clone.

@@ -1,5 +1,5 @@
 # Layout picture of a database for runs/: openroad -gui is not needed, save_image renders headless
-# Usage: ODB=build/.../3_place.odb PNG=runs/NAME.png openroad -no_splash -exit scripts/layout_picture.tcl
+# Usage: QT_QPA_PLATFORM=offscreen ODB=build/.../3_place.odb PNG=runs/NAME.png openroad -no_splash -exit scripts/layout_picture.tcl
 # then, for runs/, magick NAME.png -resize 600x -colors 128 PNG8:NAME.png
 
 read_db $::env(ODB)

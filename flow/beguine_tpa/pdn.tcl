@@ -196,9 +196,10 @@ add_pdn_connect -grid buffer -layers {M5 M6}
 # The macros and the clock buffers beside them are the densest load in the spine, and the
 # lane-column M7 pairs stand 12.2 um apart there. Without more M7, the spine's narrow M6
 # straps carry the current sideways to those pairs, and the macros' pins drop about 2.5 mV
-# below the cells around them. Three more M7 pairs over each macro feed its M6 straps from
-# M8 directly. The crossing
-# columns keep clear of the macro groups, so these straps take no crossing track.
-add_pdn_stripe -grid buffer -layer M7 -width 0.544 -spacing 0.656 -pitch 2.4 -offset 0.3
+# below the cells around them. Two M7 pairs over each macro feed its M6 straps from M8
+# directly. Pairs every 2.4 um gain at most 0.03% of drop and nearly double the M7 straps
+# and via arrays over the macros. The crossing columns keep clear of the macro groups, so these straps take
+# no crossing track.
+add_pdn_stripe -grid buffer -layer M7 -width 0.544 -spacing 0.656 -pitch 4.8 -offset 0.3
 add_pdn_connect -grid buffer -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid buffer -layers {M7 M8}
