@@ -386,12 +386,12 @@ detailed router's count. Area is standard-cell area without macros.
    * - top-bumps-3
      - beguine_tpa
      - b3cd4df, clean clone
-     - the same run: detailed route and ECO; the ECO's route stopped at landing, not converging; no finish or sign-off
-     - +17.17 (global route)
+     - the same run: GDS, ECO, whole sign-off FAIL (two M6 shorts, four scan-enable pins over the slew limit; IR 1.460% nominal, 1.587% moved), own checks passing
+     - +57.3 (sign-off)
      - 0
-     - +4.19 (global route)
+     - +0.16 (FF, sign-off)
      - 0
-     - 0 after 36 iterations; 13 after 27 iterations of the ECO's route
+     - 0 after 36 iterations; 4 after the ECO's 40
      - 
      - 
    * - top-bumps-4
