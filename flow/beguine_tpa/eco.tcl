@@ -158,15 +158,15 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 utl::info FLW 943 "$swaps cells swapped"
 
-# stronger drivers and delay buffers
+# stronger drivers, repeaters and delay buffers
 # What the swaps leave is mended with cells that need a new route: a slew pin's driver, if it
-# is a buffer or an inverter, steps up in drive strength, and a hold endpoint that no swap
-# mends gets delay buffers in front of its pin. In run top-wide-2 the swaps left five slew
-# pins, driven by INVx1 and BUFx2 over 100 um, and twelve egress field scan inputs that
-# missed hold at FF by up to 14.9 ps, with only RVT cells left on their paths. The new cells
-# are legalized with every other cell locked, and the die is routed again (see below). Detailed
-# routing takes about as long as the detailed route stage, so this part runs only when
-# something is left to mend.
+# is a buffer or an inverter, steps up in drive strength, a slew pin that is still over gets a
+# repeater, and a hold endpoint that no swap mends gets delay buffers in front of its pin. In
+# run top-wide-2 the swaps left five slew pins, driven by INVx1 and BUFx2 over 100 um, and
+# twelve egress field scan inputs that missed hold at FF by up to 14.9 ps, with only RVT
+# cells left on their paths. The new cells are legalized with every other cell locked, and
+# the die is routed again (see below). Detailed routing takes about as long as the detailed
+# route stage, so this part runs only when something is left to mend.
 # With ECO_REROUTE = 0 it is left out, and what the swaps leave is only reported.
 set ladders {
   {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
@@ -246,6 +246,72 @@ if {$slew_left == 0 && $hold_left == 0} {
     }
   }
 
+  # repeaters
+  # A slew pin that no driver step mends lies on a wire too long for any driver, as behind
+  # gain1515 in run top-bumps-3, a BUFx24 of the scan enable tree with four pins 5% over.
+  # Such a net gets a buffer of its driver's size halfway to its far loads, and the loads
+  # beyond half the net's reach (the slew pins among them) move to the buffer's output.
+  # The slew pins are listed once, so a pin that an earlier repeater took is passed over.
+  # Clock nets keep the tree that clock_trunk.tcl balanced.
+  set repeaters {}
+  set moved {}
+  foreach pin [slew_violators] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set net_name [get_full_name $net]
+    if {[dict exists $repeaters $net_name] || [dict exists $moved [get_full_name [get_pins $pin]]]
+        || [get_property [get_pins $pin] is_clock]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach other [get_pins -of_objects $net] {
+      if {[get_property $other direction] eq "output"} {
+        set driver $other
+      } else {
+        lappend loads $other
+      }
+    }
+    if {$driver eq "" || [get_full_name $driver] eq [get_full_name [get_pins $pin]]} {
+      continue
+    }
+    set driver_inst [sta::sta_to_db_inst [$driver instance]]
+    if {[$driver_inst isDoNotTouch]} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    set reach 0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    set far {}
+    set far_x 0
+    set far_y 0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      if {[get_full_name $load] eq [get_full_name [get_pins $pin]]
+          || abs($x - $driver_x) + abs($y - $driver_y) > $reach / 2} {
+        lappend far $load
+        dict set moved [get_full_name $load] 1
+        set far_x [expr {$far_x + $x}]
+        set far_y [expr {$far_y + $y}]
+      }
+    }
+    set buffer_cell [[$driver_inst getMaster] getName]
+    if {![string match BUF* $buffer_cell]} {
+      set buffer_cell BUFx12f_ASAP7_75t_L
+    }
+    set x [ord::dbu_to_microns [expr {($driver_x + $far_x / [llength $far]) / 2}]]
+    set y [ord::dbu_to_microns [expr {($driver_y + $far_y / [llength $far]) / 2}]]
+    set index [dict size $repeaters]
+    dict set repeaters $net_name 1
+    set repeater [insert_buffer -buffer_cell [lindex [get_lib_cells $buffer_cell] 0] -net $net \
+      -load_pins $far -location [list $x $y] -buffer_name eco_slew_$index \
+      -net_name eco_slew_net_$index]
+    utl::info FLW 954 "[get_full_name $repeater] ($buffer_cell) at ([format %.1f $x], [format %.1f $y]) um\
+      takes [llength $far] of the [llength $loads] loads of $net_name"
+  }
+
   set delay_cell [lindex [get_lib_cells $::env(ECO_DELAY_CELL)] 0]
   set added {}
   set endpoints [lmap end [hold_ends $margin] {[$end vertex] pin}]
@@ -268,7 +334,8 @@ if {$slew_left == 0 && $hold_left == 0} {
         hold [format %.2f $hold_before] to [format %.2f $hold_after] ps"
     }
   }
-  utl::info FLW 950 "[dict size $resized] drivers resized and [llength $added] delay buffers added"
+  utl::info FLW 950 "[dict size $resized] drivers resized, [dict size $repeaters] repeaters and\
+    [llength $added] delay buffers added"
 
   # legalize the new and resized cells alone
   set locked {}
