@@ -405,6 +405,28 @@ detailed router's count. Area is standard-cell area without macros.
      - 
      - 
      - 
+   * - top-bumps-5
+     - tpa_lane
+     - 8c34b7e, clean clone
+     - ``SIGNOFF_RECORD=1 make signoff``: lane to GDS and whole sign-off, SIGNOFF PASS, its runs/signoff.csv rows unchanged
+     - +29.1 (sign-off)
+     - 0
+     - +10.4 (FF, sign-off)
+     - 0
+     - 0 after 7 iterations
+     - 
+     - 
+   * - top-bumps-5
+     - beguine_tpa
+     - 8c34b7e, clean clone
+     - the same run: detailed route, then the ECO's route of the whole top, at 44 markers after 13 iterations; not finished or signed off; IR before the ECO 1.503% nominal, 1.627% moved
+     - +51.96 (ECO's extraction, before its swaps)
+     - 0
+     - -12.16 (FF, after the ECO's swaps, before its delay buffers)
+     - 0
+     - 0 after 17 iterations; 44 after the ECO's 13th
+     - 
+     - 
 
 Records
 -------
@@ -482,3 +504,6 @@ Records
 * `top-bumps-3 <top-bumps-3.rst>`_: make signoff with pairs every 2.4 um, where the lane
   signs off and the top's routes crowd at the foot of the west macro group, the IR trials that
   show two pairs are enough, and the two-pair flow at global route (top-bumps-4).
+* `top-bumps-5 <top-bumps-5.rst>`_: make signoff with two pairs a macro, where the lane signs
+  off again, the top routes with no marker, and the ECO's route of the whole top does not
+  converge at the foot of the west macro group.

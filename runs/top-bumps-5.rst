@@ -1,0 +1,122 @@
+top-bumps-5: make signoff with two M7 pairs a buffer macro
+===========================================================
+
+Commit 17a0a91 (two M7 pairs over each egress buffer macro) was built with
+``SIGNOFF_RECORD=1 make signoff`` in a clean clone with an empty ``build/``, from 15:19 UTC, on
+a new machine of the same kind. The lane flow ran at 4 threads and the top's at 12, side by
+side. During the top's clock tree stage the clone was fast-forwarded to 8c34b7e, which changes
+``eco.tcl`` alone (repeaters for slew pins that no driver step mends), so every stage ran the
+flow of 8c34b7e. The ECO stage's content stamp had been written at the start, with the old
+``eco.tcl``, so a later ``make`` in that clone would run the ECO again.
+
+Lane
+----
+
+``lane-final`` ended at 18:06, against 1 h 33 min on the previous machine. Its detailed route
+took 7 iterations and 2 h 09 min at 4 threads (10,588 markers after the first, then 1,370,
+1,014, 51, 11, 11 and 0). The lane's whole sign-off ended at 18:50::
+
+   SIGNOFF PASS tpa_lane: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Its 16 figures in the clone's runs/signoff.csv did not change, so they equal release 1.1's.
+
+Top
+---
+
+Global route gave run top-bumps-4's figures: no overflow, setup +8.87 ps and hold +4.71 ps.
+Detailed routing reached no marker after 17 iterations in 2 h 16 min::
+
+   8831 1243 842 131 116 104 102 101 101 101 32 26 26 2 2 2 0
+
+As in run top-bumps-3, every marker from the 10th iteration on lay in x 148 to 162 um and
+y 96 to 104 um, at the foot of macros 0 and 3 of the west group, and the iterations there ran
+on one thread for up to 20 minutes each. The spot holds the supply pin straps of macro 3 on M5
+(every 2.16 um), the spine's M6 straps, two M7 pairs with their via arrays to M6, the clock
+root net ``clknet_0_clk`` on M6, and the macro's read data pins on M4 at its east edge. The two markers of the 14th to 16th
+iterations were M6 shorts between signal nets over macro 3 near (155.6, 100.6) um
+(``buffer_fields[171]`` and ``buffer_fields[70]``, ``scan_in[11]`` and ``net1453``), where
+run top-bumps-3 kept its last marker with pairs every 2.4 um, so the number of pairs is not
+what makes the spot hard.
+
+The ECO::
+
+   [INFO FLW-0945] Slew round 1: 28 pins over the limit
+   [INFO FLW-0945] Slew round 2: 1 pins over the limit
+   [INFO FLW-0947] 18 drivers swapped for slew
+   [INFO FLW-0940] Worst setup slack before the ECO 51.96 ps
+   [INFO FLW-0941] Round 1: 248 endpoints under the hold margin of 5 ps
+   [INFO FLW-0943] 334 cells swapped
+   [INFO FLW-0950] 1 drivers resized, 0 repeaters and 29 delay buffers added
+   [INFO FLW-0951] 30 new or resized cells; the wires of 19815 nets removed and routed again from their guides
+
+The one slew pin left after the swaps was mended by a stronger driver, so no repeater was
+needed.
+
+The ECO's swaps left one slew pin, ``output1410/Y`` (a BUFx2 port buffer, 322.9 ps as SLVT),
+and eight scan inputs under zero hold at FF (worst ``u_egress/egress_fields[41]`` SI,
+-12.16 ps), so the die was routed again from its guides. The slew pin took a BUFx3 (216.8 ps).
+Nineteen of the 29 delay buffers went to endpoints that met hold but stood under the 5 ps
+margin. Most of the 18 slew swaps were INVx1 drivers in ``u_egress`` whose wires reach the
+crossing's send cells, and output port buffers (``output1410`` to ``output1439``). They were
+over by up to 35% (431.1 ps at ``crossing_send_637/A``) after a repair that aimed 10% under the
+limit on the global routes.
+
+The ECO's route is much slower than the detailed route stage before it. Its tenth iteration
+took 39 minutes on one thread in the same spot, and after 13 iterations, at 20:55, it stood
+at 44 markers::
+
+   8827 1215 784 139 119 103 102 102 102 95 88 88 44
+
+A probe on a copy of the routed database (``5_3_fillcell.odb``) ran the same ECO but removed
+only the wires of the 58 nets of the 30 new or resized cells before the detailed router, at 8
+threads beside the run. Its first pass went over the whole die, as in runs top-eco-1 and
+top-wide-3, and had found 207 violations at 80% after 22 minutes, so it was stopped. A route of
+the touched nets alone does not help here either.
+
+IR on the routed database
+-------------------------
+
+The sign-off's ir check alone (``signoff run`` with ``--only ir`` on a copy of the top's
+configuration, its sources written by ``scripts/bump_sources.py``) on the detailed route's
+database before the ECO (``5_3_fillcell.odb`` after ``global_connect``), with the lane's power
+from its own sign-off in this run. The top's power at TT on the workload is 275 mW.
+
+.. list-table:: Top's static drop at the simulated power, share 1.8%
+   :header-rows: 1
+
+   * - Checkerboard
+     - VDD
+     - VSS
+   * - nominal
+     - 1.503%
+     - 1.306%
+   * - moved by 25 um in x and y
+     - 1.627%
+     - 1.328%
+
+::
+
+   1.6267 % (at most 1.8), 11.4 mV at u_egress/g_macro[5].u_regfile/u_macro (368.68, 111.552)
+
+The trial on release 1.1's layout had given 1.59% moved for two pairs. With the lane's 0.372%
+and 0.399%, both levels at 1.25 times the power come to at most 2.50% on VDD and 2.16% on VSS
+against 3%. The ECO changes no strap, so the finished layout should read within a few
+hundredths of these figures, but it was not measured.
+
+Not run
+-------
+
+The top's finish, its whole sign-off and our own checks on the finished top had not run at
+the time of this record, since the ECO's route had not ended. No layout picture of this run is
+committed.
+
+What follows
+------------
+
+In both runs with the M7 pairs, the detailed route stage reached no marker, and what failed
+came from the ECO's second route of the whole die. That route runs only because the ECO adds
+or resizes cells, and in this run 27 of its 29 delay buffers went to scan inputs (short Q to
+SI hops, whose hold at FF moves with the routed clock tree) and its one resized cell was an
+output port buffer. Mending those before detailed routing, with a larger hold margin on scan
+inputs and port buffers sized for their wires at global route, would leave the ECO only its
+swaps, which need no new route.
