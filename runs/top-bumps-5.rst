@@ -110,6 +110,56 @@ The top's finish, its whole sign-off and our own checks on the finished top had 
 the time of this record, since the ECO's route had not ended. No layout picture of this run is
 committed.
 
+Hold targets of the ECO
+-----------------------
+
+The ECO reads ``5_1_grt.sdc``, which keeps the closing repair's 20 ps hold uncertainty on the
+egress field registers' clock pins, so it mended those registers' hold against 20 ps where
+sign-off asks 10 ps. The ECO now clears that uncertainty after loading (``eco.tcl``). Run on a
+copy of this run's routed database with ``ECO_REROUTE=0``, it finds 211 endpoints under the
+margin instead of 248 and swaps 291 cells instead of 334, and three scan inputs stay under zero
+where eight did::
+
+   [WARNING FLW-0955] 1 slew pins and 3 hold endpoints left after the swaps; with ECO_REROUTE off no cell moves
+   [WARNING FLW-0956] Slew still over at output1410/Y: 322.9 ps
+   [WARNING FLW-0944] Hold still missed at u_egress/egress_fields[41]$_DFF_P_/SI: -2.16 ps
+   [WARNING FLW-0944] Hold still missed at u_sequencer/g_limb_modulus[0].modulus[25]$_DFF_P_/SI: -1.60 ps
+   [WARNING FLW-0944] Hold still missed at u_queue/g_entry[1].limbs[9]$_DFF_P_/SI: -1.40 ps
+
+Those four pins alone would still send the die to a second route.
+
+The hold slack of the top's 3,378 scan inputs at FF was read on the global routes
+(``5_1_grt.odb``) and on the detailed routes (this run's extraction). The median moved by
+-0.5 ps, but the spine's registers in the egress, queue and sequencer units lost far more:
+
+.. list-table:: Change of scan-input hold slack from global to detailed routes
+   :header-rows: 1
+
+   * - Unit
+     - Scan inputs
+     - Worst
+     - 5th percentile
+   * - ``u_egress``
+     - 390
+     - -30.0 ps
+     - -10.5 ps
+   * - ``u_queue``
+     - 378
+     - -16.0 ps
+     - -11.4 ps
+   * - ``u_sequencer``
+     - 287
+     - -44.5 ps
+     - -11.0 ps
+   * - ``u_ingress``
+     - 492
+     - -12.9 ps
+     - -4.3 ps
+   * - ``u_egress_slice``
+     - 675
+     - -20.3 ps
+     - -1.9 ps
+
 What follows
 ------------
 
@@ -117,6 +167,7 @@ In both runs with the M7 pairs, the detailed route stage reached no marker, and 
 came from the ECO's second route of the whole die. That route runs only because the ECO adds
 or resizes cells, and in this run 27 of its 29 delay buffers went to scan inputs (short Q to
 SI hops, whose hold at FF moves with the routed clock tree) and its one resized cell was an
-output port buffer. Mending those before detailed routing, with a larger hold margin on scan
-inputs and port buffers sized for their wires at global route, would leave the ECO only its
-swaps, which need no new route.
+output port buffer. Mending those before detailed routing, with a hold margin of about 15 ps on
+the scan inputs of ``u_egress``, ``u_queue`` and ``u_sequencer`` at the closing repair (from the
+table above) and port buffers sized for their wires at global route, would leave the ECO only
+its swaps, which need no new route.

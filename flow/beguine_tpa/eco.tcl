@@ -3,6 +3,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+
+# The closing repair's 20 ps hold uncertainty on the egress field registers
+# (global_route_end.tcl) is room for the routes, not a sign-off target, so the ECO mends hold
+# against the clocks' own 10 ps. In run top-bumps-5 it set five scan inputs that met sign-off
+# hold as misses, each of which took a delay buffer.
+unset_clock_uncertainty -hold [get_pins -hierarchical u_egress/egress_fields*/CLK]
 set block [ord::get_db_block]
 
 # parasitics of the routed nets
