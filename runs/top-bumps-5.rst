@@ -165,9 +165,11 @@ What follows
 
 In both runs with the M7 pairs, the detailed route stage reached no marker, and what failed
 came from the ECO's second route of the whole die. That route runs only because the ECO adds
-or resizes cells, and in this run 27 of its 29 delay buffers went to scan inputs (short Q to
-SI hops, whose hold at FF moves with the routed clock tree) and its one resized cell was an
-output port buffer. Mending those before detailed routing, with a hold margin of about 15 ps on
-the scan inputs of ``u_egress``, ``u_queue`` and ``u_sequencer`` at the closing repair (from the
-table above) and port buffers sized for their wires at global route, would leave the ECO only
-its swaps, which need no new route.
+or resizes cells. With its hold target now the sign-off's, it would add them here for three
+scan inputs (at most 2.16 ps under zero) and one port buffer (2.9 ps over the slew limit).
+Margins at the closing repair that cover the shift in the table above would cost far more: a
+15 ps margin on the scan inputs of the egress, queue and sequencer units puts about 700 of them
+under it on the global routes, each needing delay, in the spine's most crowded rows. Nor does a
+route of the touched nets alone help (above). Why the detailed router's first pass over a
+finished route with 58 nets removed finds some 200 violations is the open question that decides
+the next attempt.
