@@ -70,8 +70,7 @@ at 44 markers::
 A probe on a copy of the routed database (``5_3_fillcell.odb``) ran the same ECO but removed
 only the wires of the 58 nets of the 30 new or resized cells before the detailed router, at 8
 threads beside the run. Its first pass went over the whole die, as in runs top-eco-1 and
-top-wide-3, and had found 207 violations at 80% after 22 minutes, so it was stopped. A route of
-the touched nets alone does not help here either.
+top-wide-3, and had found 207 violations at 80% after 22 minutes, so it was stopped.
 
 IR on the routed database
 -------------------------
@@ -170,6 +169,10 @@ scan inputs (at most 2.16 ps under zero) and one port buffer (2.9 ps over the sl
 Margins at the closing repair that cover the shift in the table above would cost far more: a
 15 ps margin on the scan inputs of the egress, queue and sequencer units puts about 700 of them
 under it on the global routes, each needing delay, in the spine's most crowded rows. Nor does a
-route of the touched nets alone help (above). Why the detailed router's first pass over a
-finished route with 58 nets removed finds some 200 violations is the open question that decides
-the next attempt.
+route of the touched nets alone help (above). A further probe ran the detailed router on a copy
+of the finished route with nothing changed but the fillers removed, as the ECO removes them. Its first
+iteration took 30 minutes at 8 threads and ended at 229 violations, so the router's first pass
+routes the die anew whatever wires it is given, and any route after the ECO is a new route of
+the whole top. The installed ``detailed_route`` has no mode that only mends markers round new
+cells. The next attempt has to leave the ECO nothing that needs a new cell, or route the few
+new nets by other means.
