@@ -159,6 +159,16 @@ The hold slack of the top's 3,378 scan inputs at FF was read on the global route
      - -20.3 ps
      - -1.9 ps
 
+The worst of these hops join registers on different branches of the core tree. At
+``u_egress/egress_fields[160]`` SI, launched by ``u_mbist/bist_addr[29]`` on the register tree,
+the launching clock arrives 12.1 ps earlier at FF once routed (280.0 to 267.9 ps) and the
+capturing clock 9.2 ps later (350.9 to 360.1 ps). Most of the capture side's change is in two
+stages of the egress output gate's branch::
+
+   stage                                    global route   detailed route
+   clkbuf_leaf_2_clk_split_2/Y (feed of the gate)   29.6 ps        40.3 ps
+   clkbuf_leaf_6_u_egress/output_clk/Y              47.8 ps        55.3 ps
+
 What follows
 ------------
 
@@ -175,4 +185,7 @@ iteration took 30 minutes at 8 threads and ended at 229 violations, so the route
 routes the die anew whatever wires it is given, and any route after the ECO is a new route of
 the whole top. The installed ``detailed_route`` has no mode that only mends markers round new
 cells. The next attempt has to leave the ECO nothing that needs a new cell, or route the few
-new nets by other means.
+new nets by other means. The clock shift above points at the first: scan chains whose hops stay
+within one branch of the tree, or the egress output gate's feed and leaf nets routed so that
+their global-route estimate holds, would take away the hold misses that only the routes
+reveal.
