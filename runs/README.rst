@@ -419,12 +419,12 @@ detailed router's count. Area is standard-cell area without macros.
    * - top-bumps-5
      - beguine_tpa
      - 8c34b7e, clean clone
-     - the same run: detailed route, then the ECO's route of the whole top, at 44 markers after 13 iterations; not finished or signed off; IR before the ECO 1.503% nominal, 1.627% moved
+     - the same run: detailed route, then the ECO's route of the whole top, at 23 markers after 18 iterations and about four hours; not finished or signed off; IR before the ECO 1.503% nominal, 1.627% moved
      - +51.96 (ECO's extraction, before its swaps)
      - 0
      - -12.16 (FF, after the ECO's swaps, before its delay buffers)
      - 0
-     - 0 after 17 iterations; 44 after the ECO's 13th
+     - 0 after 17 iterations; 23 after the ECO's 18th
      - 
      - 
 

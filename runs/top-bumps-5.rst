@@ -62,10 +62,10 @@ over by up to 35% (431.1 ps at ``crossing_send_637/A``) after a repair that aime
 limit on the global routes.
 
 The ECO's route is much slower than the detailed route stage before it. Its tenth iteration
-took 39 minutes on one thread in the same spot, and after 13 iterations, at 20:55, it stood
-at 44 markers::
+took 39 minutes on one thread in the same spot, and after 18 iterations, at 22:17, about four
+hours after it started, it stood at 23 markers::
 
-   8827 1215 784 139 119 103 102 102 102 95 88 88 44
+   8827 1215 784 139 119 103 102 102 102 95 88 88 44 44 35 35 24 23
 
 A probe on a copy of the routed database (``5_3_fillcell.odb``) ran the same ECO but removed
 only the wires of the 58 nets of the 30 new or resized cells before the detailed router, at 8
@@ -105,8 +105,8 @@ hundredths of these figures, but it was not measured.
 Not run
 -------
 
-The top's finish, its whole sign-off and our own checks on the finished top had not run at
-the time of this record, since the ECO's route had not ended. No layout picture of this run is
+The top's finish, its whole sign-off and our own checks on the finished top did not run, since
+the ECO's route had not ended when the run was given up at 22:17 with the session. No layout picture of this run is
 committed.
 
 Hold targets of the ECO
