@@ -93,9 +93,18 @@ utl::info FLW 947 "[dict size $slew_swapped] drivers swapped for slew"
 # Hold is mended by swapping cells on the short paths to their slower RVT twins. A twin has
 # the same outline and pins, so the routes stay as they are and no cell moves. Inserted
 # buffers would need a new detailed route, which on this top takes as long as the flow's own.
-# A swap that lowers the worst setup slack is undone.
+# A swap that takes the worst setup slack below both its value before the ECO and 20 ps is
+# undone. With the first alone, a move of the worst setup slack from 51.96 to 51.91 ps in run
+# top-bumps-5 undid the swaps of two launching registers, whose scan inputs then needed delay
+# buffers.
 set setup_floor [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_margin 20
 utl::info FLW 940 "Worst setup slack before the ECO [format %.2f $setup_floor] ps"
+
+proc setup_lost {} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  return [expr {$worst < $::setup_floor && $worst < $::setup_margin}]
+}
 
 # cells of a hold path's data part, from the endpoint back to the launching register
 proc data_cells {path} {
@@ -147,8 +156,7 @@ for {set round 1} {$round <= 4} {incr round} {
       }
       replace_cell $name $twin
       set hold_after [get_property $endpoint slack_min]
-      set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
-      if {$hold_after <= $hold_before || $setup_after < $setup_floor} {
+      if {$hold_after <= $hold_before || [setup_lost]} {
         replace_cell $name $master
         continue
       }
@@ -164,16 +172,107 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 utl::info FLW 943 "$swaps cells swapped"
 
-# stronger drivers, repeaters and delay buffers
-# What the swaps leave is mended with cells that need a new route: a slew pin's driver, if it
-# is a buffer or an inverter, steps up in drive strength, a slew pin that is still over gets a
-# repeater, and a hold endpoint that no swap mends gets delay buffers in front of its pin. In
-# run top-wide-2 the swaps left five slew pins, driven by INVx1 and BUFx2 over 100 um, and
-# twelve egress field scan inputs that missed hold at FF by up to 14.9 ps, with only RVT
-# cells left on their paths. The new cells are legalized with every other cell locked, and
-# the die is routed again (see below). Detailed routing takes about as long as the detailed
-# route stage, so this part runs only when something is left to mend.
-# With ECO_REROUTE = 0 it is left out, and what the swaps leave is only reported.
+# clock branch swaps
+# A hold miss with no data cell left to swap, such as a scan input fed straight from an RVT
+# register (u_queue/g_entry[1].limbs[9] in run top-bumps-5), is mended on the launching
+# register's own branch of the tree. One of the two buffers nearest that register, if the
+# capturing register does not share it, is swapped to its slower twin, which delays the few
+# registers behind it by a few ps and moves no wire. The swap stands only if fewer endpoints
+# miss hold, the worst hold slack does not fall and setup keeps its margin.
+proc clock_buffers {pin} {
+  set buffers {}
+  while {1} {
+    set driver ""
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_property $other direction] eq "output"} {
+          set driver $other
+        }
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [get_property [$driver instance] ref_name]]} {
+      break
+    }
+    lappend buffers [sta::sta_to_db_inst [$driver instance]]
+    set pin [get_pins -of_objects [$driver instance] -filter "direction == input"]
+  }
+  return $buffers
+}
+
+proc clock_pins {inst} {
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc slower {master} {
+  set twins {}
+  if {[regsub {_SL$} $master {_L} twin]} {
+    lappend twins $twin
+  }
+  if {[regsub {_(SL|L)$} $master {_R} twin]} {
+    lappend twins $twin
+  }
+  return $twins
+}
+
+set clock_swaps 0
+set plan {}
+foreach end [hold_ends 0] {
+  lappend plan [[$end vertex] pin] [get_property $end startpoint]
+}
+foreach {endpoint start} $plan {
+  if {[get_property $endpoint slack_min] >= 0 || [$start is_top_level_port]} {
+    continue
+  }
+  set shared {}
+  foreach pin [clock_pins [$endpoint instance]] {
+    foreach inst [clock_buffers $pin] {
+      dict set shared [$inst getName] 1
+    }
+  }
+  set candidates {}
+  foreach pin [clock_pins [$start instance]] {
+    foreach inst [lrange [clock_buffers $pin] 0 1] {
+      if {![dict exists $shared [$inst getName]] && ![$inst isDoNotTouch]} {
+        lappend candidates $inst
+      }
+    }
+  }
+  foreach inst $candidates {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set misses_before [llength [hold_ends 0]]
+    set worst_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set done 0
+    foreach twin [slower $master] {
+      if {[$db findMaster $twin] eq "NULL"} {
+        continue
+      }
+      replace_cell $name $twin
+      set misses_after [llength [hold_ends 0]]
+      set worst_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      if {$misses_after < $misses_before && $worst_after >= $worst_before && ![setup_lost]} {
+        utl::info FLW 957 "$name $master to $twin: [get_full_name $endpoint] hold\
+          misses $misses_before to $misses_after, worst hold [format %.2f $worst_before] to\
+          [format %.2f $worst_after] ps"
+        incr clock_swaps
+        set done 1
+        break
+      }
+      replace_cell $name $master
+    }
+    if {$done} {
+      break
+    }
+  }
+}
+utl::info FLW 958 "$clock_swaps clock buffers swapped"
+
 set ladders {
   {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
   {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
@@ -192,6 +291,179 @@ proc stronger {master} {
   return ""
 }
 
+# stronger drivers in place
+# A slew pin whose driver has no faster twin left can still take the next drive strength where
+# that cell has the old pin shapes under every via of its routes and its extra width lands on
+# filler, as the BUFx3 that mended the port buffer of scan_out[11] in run top-bumps-5 would
+# (same input pin, output pin longer to the right). The filler is removed, and the row is
+# filled again below, so no wire moves.
+proc die_boxes {inst mterm} {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set boxes {}
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] ne "M1"} {
+        continue
+      }
+      set lx0 [$shape xMin]
+      set ly0 [$shape yMin]
+      set lx1 [$shape xMax]
+      set ly1 [$shape yMax]
+      switch [$inst getOrient] {
+        R0 { lappend boxes [list [expr {$x0 + $lx0}] [expr {$y0 + $ly0}] [expr {$x0 + $lx1}] [expr {$y0 + $ly1}]] }
+        MX { lappend boxes [list [expr {$x0 + $lx0}] [expr {$y1 - $ly1}] [expr {$x0 + $lx1}] [expr {$y1 - $ly0}]] }
+        MY { lappend boxes [list [expr {$x1 - $lx1}] [expr {$y0 + $ly0}] [expr {$x1 - $lx0}] [expr {$y0 + $ly1}]] }
+        R180 { lappend boxes [list [expr {$x1 - $lx1}] [expr {$y1 - $ly1}] [expr {$x1 - $lx0}] [expr {$y1 - $ly0}]] }
+        default { return "" }
+      }
+    }
+  }
+  return $boxes
+}
+
+# M1 points of a net's routes inside a box: where its vias land on a cell's pins
+proc pin_points {net box} {
+  set points {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $points
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    if {[[$decoder getLayer] getName] eq "M1" && $x >= [$box xMin] && $x <= [$box xMax]
+        && $y >= [$box yMin] && $y <= [$box yMax]} {
+      lappend points [list $x $y]
+    }
+  }
+  return $points
+}
+
+proc inside {point boxes} {
+  lassign $point x y
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc grow_in_place {inst twin} {
+  set old_box [$inst getBBox]
+  set old_master [$inst getMaster]
+  set access {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set points [pin_points $net $old_box]
+    if {[llength $points] == 0} {
+      return 0
+    }
+    lappend access [[$iterm getMTerm] getName] $points
+  }
+  $inst swapMaster [$::db findMaster $twin]
+  set box [$inst getBBox]
+  set ok 1
+  foreach {pin points} $access {
+    set boxes [die_boxes $inst [[$inst getMaster] findMTerm $pin]]
+    foreach point $points {
+      if {![inside $point $boxes]} {
+        set ok 0
+      }
+    }
+  }
+  # the sites that the cell grows into must all hold filler
+  set fillers {}
+  set covered 0
+  foreach other [$::block getInsts] {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]
+        || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+      continue
+    }
+    if {[[$other getMaster] getType] ne "CORE_SPACER"} {
+      set ok 0
+      continue
+    }
+    lappend fillers $other
+    set covered [expr {$covered + min([$other_box xMax], [$box xMax])
+      - max([$other_box xMin], [$old_box xMax])}]
+  }
+  if {!$ok || $covered != [$box xMax] - [$old_box xMax]} {
+    $inst swapMaster $old_master
+    return 0
+  }
+  foreach filler $fillers {
+    odb::dbInst_destroy $filler
+  }
+  set ::refill 1
+  return 1
+}
+
+set grown {}
+set refill 0
+foreach pin [slew_violators] {
+  set cell [slew_driver $pin]
+  if {$cell eq ""} {
+    continue
+  }
+  set name [get_full_name $cell]
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set twin [stronger $master]
+  if {$twin eq "" || [$db findMaster $twin] eq "NULL" || [$inst isDoNotTouch]} {
+    continue
+  }
+  set slew_before [get_property [get_pins $pin] slew_max]
+  set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {![grow_in_place $inst $twin]} {
+    continue
+  }
+  # the timer learns of the new master through the resizer's own swap
+  replace_cell $name $master
+  replace_cell $name $twin
+  set slew_after [get_property [get_pins $pin] slew_max]
+  set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$slew_after >= $slew_before || $hold_after < min($hold_before, $margin) || [setup_lost]} {
+    replace_cell $name $master
+    continue
+  }
+  dict set grown $name 1
+  utl::info FLW 959 "$name $master to $twin in place: slew at $pin\
+    [format %.1f $slew_before] to [format %.1f $slew_after] ps"
+}
+if {$refill} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
+utl::info FLW 960 "[dict size $grown] drivers stepped up in place"
+
+# stronger drivers, repeaters and delay buffers
+# What the swaps leave is mended with cells that need a new route: a slew pin's driver, if it
+# is a buffer or an inverter, steps up in drive strength, a slew pin that is still over gets a
+# repeater, and a hold endpoint that no swap mends gets delay buffers in front of its pin. In
+# run top-wide-2 the swaps left five slew pins, driven by INVx1 and BUFx2 over 100 um, and
+# twelve egress field scan inputs that missed hold at FF by up to 14.9 ps, with only RVT
+# cells left on their paths. The new cells are legalized with every other cell locked, and
+# the die is routed again (see below). Detailed routing takes about as long as the detailed
+# route stage, so this part runs only when something is left to mend.
+# With ECO_REROUTE = 0 it is left out, and what the swaps leave is only reported.
 proc center {box} {
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
