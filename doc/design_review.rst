@@ -398,9 +398,12 @@ Bench runs are named by their plusargs.
        west edge. Its BUFx2 met the slew limit with the 10% margin on the global routes and
        reached 325.2 ps against 320 ps once routed (run top-wide-3).
      - low
-     - The ECO steps such a driver up (BUFx3, 216.3 ps). The port buffers are not placed at
-       their pins, so the same can recur on another chain after a placement change.
-     - the electrical check of the top's sign-off (runs top-wide-3 and release-1.1)
+     - The ECO steps such a driver up (BUFx3, 216.3 ps), in place where the larger cell keeps
+       every via of its routes on its pins and grows onto filler (``scan_out[11]`` in run
+       top-bumps-6, 322.9 to 216.8 ps). The port buffers are not placed at their pins, so the
+       same can recur on another chain after a placement change.
+     - the electrical check of the top's sign-off (runs top-wide-3, release-1.1 and
+       top-bumps-6)
    * - R36
      - The top's IR analysis placed VDD and VSS bump columns 25 um apart, alternating, with a
        bump every 50 um in each column, so every bump had a neighbour 25 um away and the die
@@ -414,7 +417,8 @@ Bench runs are named by their plusargs.
        pairs over each, 4.8 um apart, so their M6 straps are fed from M8 without carrying the
        current sideways to the lane-column pairs 12.2 um apart.
      - the ir check of the top's sign-off at the nominal map and ``make ir-shift`` (runs
-       top-bumps-1 and top-bumps-3)
+       top-bumps-1 and top-bumps-3; run top-bumps-6 with two pairs a macro: 1.503% nominal and
+       1.627% moved)
    * - R37
      - Every sign-off mode holds ``scan_en`` by case analysis, and the flat timing of the array
        reads the same mode files, so no path from ``scan_en`` was timed on the final layout.
@@ -425,8 +429,8 @@ Bench runs are named by their plusargs.
        none before it). ``make check-scan-enable`` times the flat routed trees in a shift mode
        with ``scan_en`` free, at SS and FF, and checks that every scan flop's and clock gate's
        SE pin is reached and timed.
-     - ``make check-scan-enable`` on the final layout (run top-bumps-1: +6,330 ps setup and
-       +49.84 ps hold at SS, +34.32 ps hold at FF), and its bad input
+     - ``make check-scan-enable`` on the final layout (run top-bumps-6: +6,318 ps setup and
+       +64.74 ps hold at SS, +45.52 ps hold at FF), and its bad input
        ``tests/cases/scan_enable_late.sdc``, which fails both
    * - R38
      - The reset crossing entries of the top's sign-off gave a reason that covered only the

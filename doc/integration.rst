@@ -339,7 +339,7 @@ middle and gives seven columns and five rows, 17 VDD and 18 VSS bumps. The lane'
 analysed with its sources at the crossings of the top's M7 straps over it, and the two levels'
 drops add.
 
-.. list-table:: Static IR drop of release 1.1's layout at the checkerboard map (run top-bumps-1)
+.. list-table:: Static IR drop of the signed-off layout at the checkerboard map (run top-bumps-6)
    :header-rows: 1
 
    * - Level
@@ -347,26 +347,24 @@ drops add.
      - VSS
      - Share
    * - top, nominal bump map
-     - 1.718% (12.03 mV)
-     - 1.585% (11.10 mV)
+     - 1.503% (10.52 mV)
+     - 1.306% (9.14 mV)
      - 1.8%
    * - top, bumps moved by half a pitch
-     - **1.806%**
-     - 1.452%
+     - 1.627% (11.39 mV)
+     - 1.328% (9.29 mV)
      - 1.8%
    * - lane
      - 0.372% (2.60 mV)
      - 0.399% (2.79 mV)
      - 0.6%
    * - both, at 1.25 times the power
-     - 2.72%
-     - 2.48%
+     - 2.50%
+     - 2.16%
      - 3%
 
-The top misses its share by 0.006% on VDD with the map moved, which signoff/pending lists. The
-VSS figures come from the trial on the database before the ECO, which read the same VDD figures.
 The figures are estimates, since the macros' views are typical only. The worst top nodes lie
-on the egress buffer macros' supply pins in the spine (macro 4 nominal and macro 2 moved, for
+on the egress buffer macros' supply pins in the spine (macro 2 nominal and macro 5 moved, for
 VDD).
 
 Test

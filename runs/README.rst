@@ -427,6 +427,17 @@ detailed router's count. Area is standard-cell area without macros.
      - 0 after 17 iterations; 23 after the ECO's 18th
      - 
      - 
+   * - top-bumps-6
+     - both levels
+     - 8c34b7e to the top's detailed route, then 03bc3fc, the same clone
+     - ``SIGNOFF_RECORD=1 make signoff`` again after the fast-forward: the ECO with swaps alone (no new route), finish, GDS, whole sign-off (SIGNOFF PASS at both, with their runs/signoff.csv rows), our own checks including ``make ir-shift`` (1.627% moved), hand-off
+     - +51.9 (top, sign-off)
+     - 0
+     - +0.57 (FF, sign-off)
+     - 0
+     - 0 after 17 iterations, no second route
+     - 18,693
+     - 2,764
 
 Records
 -------
@@ -507,3 +518,5 @@ Records
 * `top-bumps-5 <top-bumps-5.rst>`_: make signoff with two pairs a macro, where the lane signs
   off again, the top routes with no marker, and the ECO's route of the whole top does not
   converge at the foot of the west macro group.
+* `top-bumps-6 <top-bumps-6.rst>`_: the routed top of top-bumps-5 finished by an ECO that adds
+  no cell, and the array signed off at the required bump map with the top's IR share met.

@@ -3,19 +3,19 @@ beguine_tpa,bench_pattern_slice_cycles,320
 beguine_tpa,bench_random_slice_cycles,509.125
 beguine_tpa,bench_slice_cycles,256
 beguine_tpa,bench_toggle_slice_cycles,512
-beguine_tpa,cell_area_um2,2768.42
+beguine_tpa,cell_area_um2,2764.06
 beguine_tpa,core_area_um2,80974
 beguine_tpa,die_area_um2,82166.9
 beguine_tpa,excepted_endpoints,1480
 beguine_tpa,exceptions,5
-beguine_tpa,hold_slack_ns,0.002766
+beguine_tpa,hold_slack_ns,0.000569
 beguine_tpa,max_delays_ns,3
 beguine_tpa,period_ns,1
-beguine_tpa,power_mw,275.745
-beguine_tpa,setup_slack_ns,0.017982
+beguine_tpa,power_mw,275.454
+beguine_tpa,setup_slack_ns,0.051894
 beguine_tpa,synth_cells,10380
 beguine_tpa,timed_endpoints,33804
-beguine_tpa,wire_length_um,291971
+beguine_tpa,wire_length_um,288661
 tpa_lane,bench_pattern_slice_cycles,320
 tpa_lane,bench_random_slice_cycles,509.125
 tpa_lane,bench_slice_cycles,256
