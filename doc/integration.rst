@@ -225,10 +225,11 @@ skew is taken over the same pins. In release 1.0, 259 ps of the 600 ps were the 
 from ``clk`` to the lanes' clock pins. Release 1.1's wide lane takes 240 ps inside, which
 leaves the top 280 ps (run lane-wide-2).
 
-The measured figures are from release 1.1 (run release-1.1), on the flat routed array at SS
-in functional mode (``make check-flat-clock``), with the port skew from the top's sign-off.
+The measured figures are from the signed-off array (run top-bumps-6), on the flat routed array
+at SS in functional mode (``make check-flat-clock``), with the port skew from the top's
+sign-off.
 
-.. list-table:: Measured clock figures of release 1.1
+.. list-table:: Measured clock figures of the signed-off array
    :header-rows: 1
 
    * - Figure
@@ -236,31 +237,31 @@ in functional mode (``make check-flat-clock``), with the port skew from the top'
      - Measured at SS (ps)
    * - ``core_clk`` insertion, min
      - 
-     - 431.4
+     - 412.8
    * - ``core_clk`` insertion, max
      - 600
-     - 503.8
+     - 512.5
    * - ``core_clk`` skew
      - 100
-     - 72.5
+     - 99.7
    * - ``axi_clk`` insertion, min
      - 
-     - 514.5
+     - 515.1
    * - ``axi_clk`` insertion, max
      - 700
      - 530.0
    * - ``axi_clk`` skew
      - 100
-     - 15.5
+     - 14.9
    * - lane clock pin arrival from ``clk`` (top part)
      - 280
-     - 236.0 to 237.0
+     - 238.6 to 239.9
    * - lane to lane, mean sink
      - 30
-     - 1.2
+     - 1.4
    * - port skew, ``core_clk`` and ``axi_clk``
      - 50 and 100
-     - 28.5 and 8.6
+     - 31.5 and 8.2
 
 Resets
 ------
@@ -447,8 +448,9 @@ joined, so chain ``8*l + c`` is chain c of lane l.
      - 5 to 7, from west to east along the strip
      - ``clk``
 
-The chain lengths are those of release 1.1 (``make check-scan-top`` in run release-1.1), the
-same as in release 1.0, and the lane chains are the same in every lane.
+The chain lengths are those of the signed-off array (``make check-scan-top`` in run
+top-bumps-6), the same as in releases 1.0 and 1.1, and the lane chains are the same in every
+lane.
 
 .. list-table:: Chain lengths
    :header-rows: 1

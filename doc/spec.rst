@@ -1162,7 +1162,7 @@ from the ``clk`` port to a lane's clock pin, is ``600 - 80`` ps less the lane's 
 wide lane measures 240 ps (the later edge of its slow view, run lane-wide-2), so the top's part
 is 280 ps. The derate on the two parts together, 5% of 520 ps, is 26 ps at most, which leaves
 at least 54 ps of the 80 ps as margin whatever the split. On the routed array the top's part is
-237.0 ps and the latest sink 503.8 ps (run release-1.1).
+239.9 ps and the latest sink 512.5 ps (run top-bumps-6).
 
 Every lane clock pin is about the same length of trunk from the corner. The trunk drops about
 102 um down the east channel and runs about 190 um west along the spine to the split point, the
