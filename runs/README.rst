@@ -438,6 +438,17 @@ detailed router's count. Area is standard-cell area without macros.
      - 0 after 17 iterations, no second route
      - 18,693
      - 2,764
+   * - top-bumps-7
+     - beguine_tpa
+     - 03bc3fc, clean clone
+     - ``make top-eco`` to repeat the top: global route, then detailed route stopped at 78 markers in its seventh iteration
+     - +8.87 (global route)
+     - 0
+     - +4.71 (global route)
+     - 0
+     - 78 after 6 iterations, stopped
+     - 
+     - 
 
 Records
 -------

@@ -115,3 +115,11 @@ The top's stages up to the detailed route were built on 2026-12-30 and the ECO a
 2026-12-31, in the same clone. This run gives no proof that a fresh route repeats, since
 detailed routing did not repeat from an identical database in run top-bumps-3. On a new route
 the ECO may again find a pin that it can mend only with a new cell and a second route.
+
+A repeat of the top alone, ``make top-eco`` in a fresh clone at 03bc3fc with the committed lane
+views (run top-bumps-7, from 04:39), reached global route with this run's figures (setup +8.87
+ps, hold +4.71 ps, no overflow). Its detailed route then went its own way from the first
+iteration (8,915 markers against 8,831), stood at 78 after six iterations (8915 1133 740 108 82
+78) and was stopped at 07:11 in its seventh, with its single-thread iterations at the foot of
+the west macro group again. So whether the ECO also needs no new cell on a fresh route is not
+known.
